@@ -156,6 +156,7 @@ check_floorplan: $(BUILD)/$(CHECK_STAGE).odb
 ci:
 	signoff run signoff/lfr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	scripts/xcheck.sh
+	scripts/xcheck.sh --bench ready_edge
 	$(MAKE) chains
 	$(MAKE) check_floorplan CHECK_STAGE=chains
 	signoff run signoff/lfr_engine.toml --early $(BUILD)/chains.odb --out build/signoff/ci_early
@@ -180,6 +181,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/lfr_engine_fast.lib $(BUILD)/reports/
 	@failed=""; \
 	  signoff run signoff/lfr_engine.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	  scripts/xcheck.sh || failed="$$failed xcheck"; \
+	  scripts/xcheck.sh --bench ready_edge || failed="$$failed ready_edge"; \
 	  scripts/scan_shift.sh --odb $(BUILD)/final.odb || failed="$$failed scan_shift"; \
 	  $(MAKE) check_floorplan CHECK_STAGE=final || failed="$$failed check_floorplan"; \
 	  if [ -n "$$failed" ]; then echo "[make] signoff failed:$$failed"; exit 1; fi; \
@@ -188,7 +190,7 @@ signoff: $(BUILD)/final.gds $(BUILD)/views/lfr_engine_fast.lib $(BUILD)/reports/
 # Four-state reset check and scan shift simulation
 xcheck:
 	scripts/xcheck.sh
-# Directed test of review row R18, which fails on the design as it stands
+# Directed test of design review row R18: view_ready falls only at an edge of clk
 ready_edge:
 	scripts/xcheck.sh --bench ready_edge
 scan_shift: $(BUILD)/detail_place.odb

@@ -12,8 +12,8 @@ confirms that the named run's outputs change.
 
 The review is repeated for any later change to the architecture. Rows R15
 to R18 come from a second review of the plan, made by reading it after RTL
-freeze. R15 and R16 are settled in the specification, and R17 and R18 are
-still open.
+freeze. R15 and R16 are settled in the specification, and R17 and R18 by
+RTL changes made after freeze for that reason.
 
 .. list-table::
    :header-rows: 1
@@ -172,19 +172,30 @@ still open.
        offer register within the core's capture window, which can store a
        mixture of old and reset fields, such as step 0.
      - serious
-     - Not fixed. The offer register is cleared by ``ring_rst_n`` and the
-       core loads it on the synchronized request, so the window exists.
-       The fix is an offer register that the ring reset leaves alone,
-       loaded only while request and acknowledge are both low.
-     - Open. No test shows it yet, since it needs an asynchronous reset
-       edge inside a capture window.
+     - The offer register has no reset and is loaded only where ``req`` is
+       low and the ring sees ``ack`` low. The minimum ring reset covers the
+       four ``clk`` edges in which the core sees ``req`` fall and drops
+       ``ack``.
+     - Assertion ``a_offer_held`` in the ring segment (the offer is stable
+       in every ``clk`` cycle with the synchronized ``req`` or ``ack``
+       high), active in every bench run. Bench run ``test=reset_ring``
+       resets the ring at each ``clk`` cycle of a transfer; with the
+       offer register's old reset put back, the assertion fails in
+       ``test=reset_ring``, ``test=transfer_both_even`` and
+       ``test=transfer_both_odd``.
    * - R18
      - The core reset asserts asynchronously through the synchronizer's
        flops, so ``view_ready`` can fall at any time, outside the 5.4 ns
        budget that the decoder's logic is timed against.
      - serious
-     - Not fixed. The fix is to synchronize the assertion of ``rst_n`` too
-       and clear ``view_ready`` from a register before the loader resets.
-     - ``scripts/xcheck.sh --bench ready_edge`` (``make ready_edge``),
-       which asserts ``rst_n`` 5 ns after an edge and fails on the design
-       as it stands: ``view_ready`` falls at once. Listed as a miss.
+     - The core's reset synchronizer samples ``rst_n`` in both directions,
+       so the core enters reset at the second rising edge of ``clk`` that
+       samples ``rst_n`` low, and ``view_ready``, the loader and every
+       other core register change together just after that edge.
+       ``view_ready`` is then a timed output like any other.
+     - ``scripts/xcheck.sh --bench ready_edge`` (``make ready_edge``, in
+       CI and ``make signoff``) asserts ``rst_n`` 5 ns after an edge and
+       checks that ``view_ready`` falls at an edge of ``clk``. It failed
+       on the design before the change (``view_ready`` fell 5.0 ns after
+       the edge) and passes after it. The bench's check of the outputs in
+       reset follows the two-cycle lag.

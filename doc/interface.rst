@@ -153,17 +153,24 @@ Clocks and resets
 ``clk`` and ``ring_clk`` are asynchronous to each other. The only path
 between their domains is the update handshake of the register ring.
 
-``rst_n`` resets the core and ``ring_rst_n`` resets the ring segment. Each is
-asserted asynchronously and released through its own two-flop synchronizer.
-While a reset is low, the outputs of its domain are at their reset values and
-the inputs of its domain are ignored. A domain leaves reset in the cycle that
+``rst_n`` resets the core and ``ring_rst_n`` resets the ring segment.
+``rst_n`` is asserted and released through a two-flop synchronizer on
+``clk``, which must run while ``rst_n`` is low: the core enters reset at the
+second rising edge of ``clk`` at which ``rst_n`` is sampled low, so
+``view_ready`` falls only just after a rising edge of ``clk``. In the two
+cycles before, the core runs on, and a beat or credit that it takes then is
+lost with the reset. ``ring_rst_n`` is asserted asynchronously and released
+through a two-flop synchronizer on ``ring_clk``. While a domain is in reset,
+its outputs are at their reset values and its inputs are ignored. A domain leaves reset in the cycle that
 begins at the second rising edge of its clock at which its reset pin is
 sampled high, and this document calls that cycle cycle 0 of the domain. A
 release that falls inside the setup or hold window of the synchronizer can
 move cycle 0 one cycle later, so release a reset away from the clock edge when
 you need an exact cycle.
 
-Each reset must stay low for at least three cycles of its own clock. Either
+Each reset must stay low for at least three cycles of its own clock, and
+``ring_rst_n`` also for at least five cycles of ``clk``, so that the core
+has dropped its acknowledge before the ring can offer anew. Either
 reset can be applied alone, and when you apply both, you may release them in
 either order. What each reset clears is listed in the specification, section
 Resets.
@@ -399,7 +406,10 @@ Resets and the handshake
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 After a ring reset alone the fields are at their reset values, and the ring
-offers them by itself once it has seen the core's acknowledge low. The core
+offers them by itself once it has seen the core's acknowledge low. A
+transfer that the core is taking when the ring reset comes ends with the
+fields that it offered, never a mixture, because the offer register has no
+reset. The core
 takes them at its next tile start and runs on without a break. If you shift
 right after a ring reset, the offer can carry partly shifted fields, and your
 closing ``ring_update`` corrects them.
@@ -540,7 +550,9 @@ Where requests meet
      - The staged settings end equal to the ring fields
    * - Ring and core
      - Ring reset alone during a transfer
-     - The staged settings end at the reset fields, and the core runs on
+     - The core takes the offered fields whole, or not at all if it had not
+       seen ``req`` yet. The staged settings then end at the reset fields,
+       and the core runs on
    * - Any port
      - An access in cycle 0 after its domain's reset
      - Acts as in any later cycle (see Clocks and resets)

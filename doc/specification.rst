@@ -453,7 +453,10 @@ clocks.
    ring sees ``ack`` low.
 
 The offer register is held from step 1 until the ring sees ``ack``. A new
-transfer starts only after the ring has seen ``ack`` low.
+transfer starts only after the ring has seen ``ack`` low. The offer register
+has no reset, so a ring reset cannot change it while the core takes it: it
+changes only at the edge that starts a transfer, where ``req`` is 0 and the
+ring sees ``ack`` at 0.
 
 Each step acts at one clock edge, and a synchronizer adds two edges of the
 receiving clock. The table gives the exact rules, which the reference model
@@ -489,8 +492,8 @@ follows.
 
 The ring's synchronizer of ``ack`` resets to 1, so that after a ring reset
 alone the ring waits until it has seen the core's ``ack`` low. The ring's
-synchronizer of the reload request resets to 0, and ``offer`` resets to the
-fields' reset values. A ring update recorded at an edge can start a transfer
+synchronizer of the reload request resets to 0, and ``offer`` keeps its
+value through a ring reset. A ring update recorded at an edge can start a transfer
 at the next edge at the earliest, and the staged settings change at the third
 rising edge of ``clk`` after the edge that starts the transfer. After a core
 reset the reload lands within 30 cycles of ``clk``, far inside the 757 cycles
@@ -544,9 +547,18 @@ registers within 0.5 ns of it.
 Resets
 ^^^^^^
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring segment. Each is
-asserted asynchronously and released through its own two-flop synchronizer,
-and either can be applied alone.
+``rst_n`` resets the core and ``ring_rst_n`` the ring segment, and either
+can be applied alone.
+
+``rst_n`` is asserted and released through the core's two-flop
+synchronizer, whose stages have no reset, so the core reset follows ``clk``
+both ways and ``clk`` must run while ``rst_n`` is low. The core enters reset
+at the second rising edge of ``clk`` at which ``rst_n`` is sampled low. It
+runs on until then, and a beat or credit that it takes in those two cycles
+is lost with the reset. ``view_ready`` and every core register therefore
+change only at a rising edge of ``clk``, which is what the decoder's port
+budget assumes. ``ring_rst_n`` is asserted asynchronously and released
+through the ring's own two-flop synchronizer.
 
 The core leaves reset in the cycle that begins at the second rising edge of
 ``clk`` at which ``rst_n`` is sampled high. From that cycle a view beat can
@@ -562,20 +574,26 @@ The ring leaves reset in the same way on ``ring_clk``, and from that cycle
      - Minimum length
      - Outcome
    * - ``rst_n`` alone
-     - 3 cycles of ``clk``
+     - 3 cycles of ``clk``, sampled low at three successive rising edges
      - Both halves free, the tile under way lost, every beat not yet sent
        lost, C and A 0, settings at their reset values until the reload
        transfer, loader waiting for ``view_first``
    * - ``ring_rst_n`` alone
-     - 3 cycles of ``ring_clk``
+     - 3 cycles of ``ring_clk`` (150 ns), and at least 5 cycles of ``clk``
      - Fields at their reset values and offered to the core, which takes
-       them at its next tile start. The core runs on without a break
+       them at its next tile start. A transfer that the core is taking ends
+       with the offered fields. The core runs on without a break
    * - Both
      - The longer of the two
      - Both outcomes
 
-Three cycles cover the two synchronizer stages and one cycle in which every
-clock gate's latch closes. The encoder must reset its link state with
+For ``rst_n``, the first of the three low samples can resolve either way,
+so the core is held in reset for at least two cycles, and every clock gate's
+latch closes in the first. For ``ring_rst_n``, ``req`` falls at once, and
+the core sees it low and drops ``ack`` within four rising edges of ``clk``;
+the ring's synchronizer of ``ack`` holds 1 through the reset, so the ring
+loads no new offer before the core has stopped taking the old one. With the
+periods in ``func``, three cycles of ``ring_clk`` are twelve of ``clk``. The encoder must reset its link state with
 ``rst_n``, because beats of a tile already partly sent are lost with a core
 reset and the encoder grants its pool anew.
 
@@ -715,6 +733,15 @@ and the outline that the utilization rule gives are:
    * - Keep-out
      - 316.48 x 1329.60 um at the core's south-east corner, from
        (3042.44, 10.88) to (3358.92, 1340.48)
+
+Two RTL changes followed the freeze, both for findings R17 and R18 of the
+second review of the plan (see the design review): the ring's offer
+register lost its reset, and the core's reset synchronizer samples ``rst_n``
+in both directions. Their synthesis gave 65,758 cells (63,987 logic cells,
+4,129 flip-flops) and 377,610 um2 of cell area before scan, 1.0% more than
+the frozen netlist, most of it from the logic mapper's choices elsewhere.
+The outline stays as frozen, which the flow's configuration fixes, and the
+utilization rule gives 46.0% on it.
 
 The late change
 ---------------

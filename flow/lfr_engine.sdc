@@ -131,7 +131,8 @@ if {!$shift} {
   set_max_delay 50.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 }
 if {$mode eq "func"} {
-  # Drop the removal check of the core reset, which the synchronizer makes safe
+  # Drop the hold check of the raw core reset, which reaches only the data input of its
+  # synchronizer's first stage, and which that stage samples asynchronously
   set_false_path -hold -from [get_ports rst_n]
   # Drop the removal check of the ring reset, which its synchronizer makes safe
   set_false_path -hold -from [get_ports ring_rst_n]

@@ -230,8 +230,8 @@ class Core:
     def __init__(self, faults=frozenset()):
         self.faults = faults
         self.known = False
-        self.sync1 = 0
-        self.sync2 = 0
+        self.sync1 = None
+        self.sync2 = None
         self.tile_banks = [[0] * 512 for _ in range(8)]
         self.depth_banks = [[0] * 256 for _ in range(2)]
         self.source = [[None] * TILE_BEATS for _ in range(2)]
@@ -287,12 +287,6 @@ class Core:
         self.issue = None
         self.send = 0
 
-    def assert_reset(self):
-        self.clear()
-        self.known = True
-        self.sync1 = 0
-        self.sync2 = 0
-
     @property
     def in_reset(self):
         return self.sync2 == 0
@@ -321,14 +315,20 @@ class Core:
             self.issue = (self.plane, self.group, 0)
 
     def edge(self, cycle, inputs, ring, pin):
-        """Rising edge at the end of cycle."""
-        if not self.known:
-            return
+        """Rising edge at the end of cycle.
+
+        Both synchronizer stages sample rst_n, so the core enters reset at the
+        second edge that samples it low and leaves at the second that samples it
+        high. The edge that enters reset still clocks every register, and the
+        reset then clears them.
+        """
         held = self.in_reset
-        if pin:
-            self.sync2, self.sync1 = self.sync1, 1
-        else:
-            self.sync1 = self.sync2 = 0
+        self.sync2, self.sync1 = self.sync1, pin
+        if not self.known:
+            if self.sync2 == 0:
+                self.clear()
+                self.known = True
+            return
         if held:
             if "reset_credits" in self.faults and inputs.credit == 1 and pin:
                 self.credits += 1
@@ -337,6 +337,8 @@ class Core:
         if not ring.known:
             raise Hazard("core runs while the ring has never been reset")
         self.update(cycle, inputs, ring)
+        if self.in_reset:
+            self.clear()
 
     def update(self, cycle, inputs, ring):
         # Apply bank writes at the pins
@@ -560,10 +562,10 @@ class Ring:
         self.clear()
 
     def clear(self):
+        # offer has no reset: it keeps its value, which the core may be taking
         self.R = RING_RESET_VALUE
         self.pending = 0 if "no_reoffer" in self.faults else 1
         self.req = 0
-        self.offer = None
         self.update_value = None
         self.ack_sync1 = 1
         self.ack_sync2 = 1
@@ -797,9 +799,7 @@ class Simulation:
 
         # Reset pins
         if control["rst_n"] != self.rst_pin:
-            if not control["rst_n"]:
-                self.core.assert_reset()
-            else:
+            if control["rst_n"]:
                 self.releases.append(cycle)
             self.rst_pin = control["rst_n"]
         if control["ring_rst_n"] != self.ring_rst_pin:

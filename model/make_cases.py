@@ -253,9 +253,11 @@ def scenario_reset_core(images):
     sim.core_reset(3)
     ready = len(sim.beat_cycles)
 
-    # Reset in the cycle after the last beat of a tile is accepted
+    # Reset in the cycle after the last beat of a tile is accepted, with both halves full
+    # The decoder pauses while the reset takes effect, so that the next tile starts whole
     sim.run_until(lambda: sim.position >= 5 * TILE_BEATS)
-    sim.core_reset(3)
+    sim.core_reset(3, on=0)
+    sim.set(on=1)
 
     # Two whole tiles
     sim.run_until(beats_seen(sim, ready + 2 * TILE_OUTPUT_BEATS))
@@ -349,12 +351,13 @@ def scenario_transfer(images, offsets, both):
         sim.ring_write(value)
         sim.run_until(transfer_started(sim))
         sim.run(offset)
-        sim.set(rst_n=0, ring_rst_n=0 if both else 1, on=1, force=1)
+        # The decoder offers the next tile from the release, so that none of it is lost with the reset
+        sim.set(rst_n=0, ring_rst_n=0 if both else 1, on=0, force=1)
         sim.send_tile([0, 1, 5, 6, 4, 7][number % 6])
         sim.run(3)
         if both:
             sim.run_until(lambda: sim.ring.low_edges >= 3)
-        sim.set(rst_n=1, ring_rst_n=1)
+        sim.set(rst_n=1, ring_rst_n=1, on=1)
         if both:
             probe = ring_value(3 - number % 3, 14 - number % 9)
             sim.ring_gate()

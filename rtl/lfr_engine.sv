@@ -89,14 +89,20 @@ module lfr_engine
 
   // Resets
 
-  lfr_reset_sync u_core_reset_sync (
+  // The core reset also asserts at an edge of clk, so that view_ready and the
+  // loader change together and only where the decoder samples them
+  lfr_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset_sync (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .scan_mode   (scan_mode),
     .reset_out_n (core_reset_n)
   );
 
-  lfr_reset_sync u_ring_reset_sync (
+  lfr_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_ring_reset_sync (
     .clk         (ring_clk),
     .reset_in_n  (ring_rst_n),
     .scan_mode   (scan_mode),

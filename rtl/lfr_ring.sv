@@ -75,10 +75,10 @@ module lfr_ring (
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      offer <= FIELDS_RESET;
-    end else if (start) begin
+  // The offer has no reset, so that a ring reset cannot change it while the core takes it.
+  // It is loaded only where req is low and ack is seen low, so the core is not taking it then.
+  always_ff @(posedge ring_clk) begin
+    if (start) begin
       offer <= fields;
     end
   end
@@ -151,5 +151,9 @@ module lfr_ring (
       staged_reserved <= offer[8:7];
     end
   end
+
+  // The offer holds in every cycle in which the core may take it
+  a_offer_held: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !(req_seen || ack) || $stable(offer));
 
 endmodule

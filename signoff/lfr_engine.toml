@@ -42,7 +42,7 @@ reason = "Four-phase request, acknowledge and reload flags, each into a two-flop
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.offer*"]
-reason = "The offer register is held from before req rises until the ring sees ack, and the core loads it into its staged settings only on the synchronized req"
+reason = "The offer register has no reset and is loaded only while req is low and the ring sees ack low, so it holds from before req rises until the ring sees ack; the core loads it into its staged settings only on the synchronized req"
 
 # Resets
 [[crossing]]
@@ -53,9 +53,15 @@ reason = "In shift, scan_mode takes each raw reset past its synchronizer to ever
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "Asserted asynchronously and released through each domain's own two-flop synchronizer"
+reason = "Asserted and released through the core's two-flop synchronizer, whose stages have no reset, so that the core reset follows clk both ways"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "Asserted asynchronously and released through the ring's two-flop synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

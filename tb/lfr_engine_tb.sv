@@ -102,7 +102,7 @@ module lfr_engine_tb;
   int          figure_last_cycle;
   logic        seen_reset;
   int          high_count;
-  int          reset_age;
+  logic [1:0]  rst_n_before;
   int          owed;
   int          due [DUE_SLOTS];
   int          segment;
@@ -304,7 +304,8 @@ module lfr_engine_tb;
       output_next++;
     expected = outputs[output_next];
     known = expected[26];
-    in_reset = seen_reset && (!flags[0] || reset_age < 3);
+    // Both synchronizer stages sample rst_n, so the core is in reset two cycles after each level
+    in_reset = seen_reset && !rst_n_before[1];
 
     if (in_reset && (view_ready !== 1'b0 || out_valid !== 1'b0))
       report($sformatf("cycle %0d: view_ready %b, out_valid %b during reset", cycle, view_ready, out_valid));
@@ -343,7 +344,7 @@ module lfr_engine_tb;
     figure_last_cycle  = 0;
     seen_reset         = 1'b0;
     high_count         = 0;
-    reset_age          = 0;
+    rst_n_before       = 2'b11;
     owed               = 0;
     segment            = 0;
     beat_index         = 0;
@@ -389,10 +390,7 @@ module lfr_engine_tb;
         control_next++;
       end
       junk = flags[2];
-      if (!flags[0])
-        reset_age = 0;
-      else if (reset_age < 1000)
-        reset_age++;
+      rst_n_before = {rst_n_before[0], rst_n};
       rst_n      = flags[0];
       ring_rst_n = flags[1];
       drive_credit(cycle);

@@ -173,8 +173,9 @@ module lfr_engine_xcheck_tb;
   // Check the core outputs in the middle of every cycle
   // view_data, view_first, ring_in and scan_in stay unknown throughout, because the engine reads
   // them only with a beat that moves, with a shift, or in a scan shift.
+  // The core enters reset at the second rising edge of clk that samples rst_n low.
   always @(negedge clk) begin
-    if (core_asserted && !core_running) begin
+    if (core_asserted && !core_running && core_low_edges >= 2) begin
       if (view_ready !== 1'b0) report("core reset", "view_ready", "0", 24'(view_ready));
       if (out_valid !== 1'b0) report("core reset", "out_valid", "0", 24'(out_valid));
       if (out_data !== 24'h0) report("core reset", "out_data", "000000", out_data);
