@@ -103,7 +103,7 @@ $(eval $(call physical_stage,detail_place,$(BUILD)/repair.odb))
 # Clock tree and global route
 cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
-$(eval $(call physical_stage,cts,$(BUILD)/detail_place.odb))
+$(eval $(call physical_stage,cts,$(BUILD)/detail_place.odb flow/port_registers.tcl))
 $(eval $(call physical_stage,global_route,$(BUILD)/cts.odb))
 
 # Detailed route and fill

@@ -534,15 +534,20 @@ Timing is signed off at ss_100C_1v60 and ff_n40C_1v95 with 5% OCV, and 10%
 on the SRAMs, whose only view is typical.
 
 Each clock enters through a clkbuf_16 next to its pin on the south edge.
-The tree is the tree builder's, with three additions. The tile banks' read
+The tree is the tree builder's, with four additions. The tile banks' read
 clock pins hang on the nearest leaf of the free-running register tree, so
 that the SRAMs are clocked with the flip-flops. Each clock gate that drives
-an SRAM clock pin sits just outside the edge with that pin. A leaf net whose
-clock pins see more than 0.2 ns of slew at ss_100C_1v60 gets a twin driver
-on the same input, which adds no level. After routing, the timing ECO puts
-a delay cell ahead of each leaf whose registers on port or SRAM paths
-arrive more than 0.3 ns before the mean, because sign-off holds those
-registers within 0.5 ns of it.
+an SRAM clock pin sits just outside the edge with that pin. A clock net
+whose loads see more than 0.2 ns of slew at ss_100C_1v60 on a leaf, or
+0.3 ns on a branch, gets a twin driver on the same input for half of its
+loads, cut at the widest gap between them if one is wider than 100 um, so
+that no branch gains a level. A register on a port or SRAM path that
+arrives more than 0.3 ns from the mean moves to a leaf within 150 um, fed
+from the same clock gate or from the free-running tree, that arrives at
+least 0.1 ns nearer the mean. After routing, the timing ECO puts a delay
+cell ahead of each leaf whose registers on port or SRAM paths still arrive
+more than 0.3 ns before the mean, because sign-off holds those registers
+within 0.5 ns of it.
 
 Resets
 ^^^^^^

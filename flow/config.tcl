@@ -44,6 +44,8 @@ set flop_map {
 }
 
 # Floorplan
+# The core was sized by the utilization rule from the netlist frozen at RTL freeze, and stays so.
+set frozen_core_size {3349.26 2094.40}
 set target_utilization 0.46
 set aspect_ratio 1.6
 set keepout_fraction 0.06

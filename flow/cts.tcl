@@ -1,6 +1,7 @@
 # Clock tree synthesis
 
 source flow/open.tcl
+source flow/port_registers.tcl
 load_stage detail_place
 read_constraints
 apply_dont_use
@@ -124,15 +125,19 @@ foreach iterm $detached {
   stage [format "%s/%s on leaf net %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
 }
 
-# Split the leaf nets whose clock pins see too much slew
+# Split the clock nets whose loads see too much slew
 # The tree builder sizes its buffers for Liberty's 1.5 ns limit, which left 14 flip-flop clock pins over
-# 150 ps at typical in the first routed run. A leaf driver that misses 0.2 ns at the slow corner is made
-# a clkbuf_16, and a clkbuf_16 that misses gets a twin on the same input for the far half of its loads,
-# so that no branch gains a level.
+# 150 ps at typical in the first routed run, and branch nets of up to 2.2 mm whose buffer inputs saw
+# 0.66 ns at the slow corner in run release-2. A driver that misses the limit (0.2 ns at the slow corner
+# on a leaf net, 0.3 ns on a branch net) is made a clkbuf_16, and a clkbuf_16 that misses gets a twin on
+# the same input for half of its loads, so that no branch gains a level. A leaf twin sits among its
+# loads; a branch twin sits beside the driver, so that each of the two nets spans half the loads.
 set_propagated_clock [all_clocks]
 set register_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] { dict set register_clock_pins [sta::sta_to_db_pin $pin] 1 }
 set leaf_slew_limit 0.2
+set branch_slew_limit 0.3
+set split_gap 100.0
 set split_master [[ord::get_db] findMaster $clock_root_cell]
 proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 proc center_of {iterms} {
@@ -165,23 +170,32 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
       if {[dict exists $register_clock_pins $iterm]} { set leaf 1 }
     }
-    if {$leaf && $worst > $leaf_slew_limit} { lappend misses $inst $loads }
+    if {$worst > ($leaf ? $leaf_slew_limit : $branch_slew_limit)} { lappend misses $inst $loads $leaf $worst }
   }
   set upsized 0
   set twins 0
-  foreach {inst loads} $misses {
+  foreach {inst loads leaf worst} $misses {
     if {[$inst getMaster] ne $split_master} {
       $inst swapMaster $split_master
       incr upsized
       continue
     }
     if {[llength $loads] < 2} continue
-    # Split the loads at the median along the longer side of their box
+    # Split the loads along the longer side of their box, at the widest gap if one is wider than
+    # split_gap, else at the median
+    # In run release-2 a leaf held the ring's reset synchronizer, which sits by its pin, and ring
+    # registers 620 um away; a median split put the twin between them, at 289 ps on the clock pins.
     set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
     set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
     set half [expr {[llength $sorted] / 2}]
+    set widest 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+      if {$gap > $widest} { lassign [list $gap $index] widest cut }
+    }
+    if {$widest > $split_gap * $dbu} { set half $cut }
     set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]
     set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
     lassign [$inst getLocation] driver_x driver_y
@@ -189,7 +203,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set far [expr {abs([lindex [center_of $low] [expr {$axis - 1}]] - $driver_position) > abs([lindex [center_of $high] [expr {$axis - 1}]] - $driver_position) ? $low : $high}]
     incr split_count
     set twin [odb::dbInst_create $block $split_master clock_split_buffer_$split_count]
-    $twin setLocation {*}[center_of $far]
+    if {$leaf} {
+      $twin setLocation {*}[center_of $far]
+    } else {
+      $twin setLocation $driver_x $driver_y
+    }
     $twin setPlacementStatus PLACED
     set twin_net [odb::dbNet_create $block clock_split_$split_count]
     $twin_net setSigType CLOCK
@@ -202,9 +220,82 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     incr twins
   }
   global_connect
-  stage "slew pass $pass: [expr {[llength $misses] / 2}] leaf nets over the limit, $upsized drivers upsized, $twins split"
+  stage "slew pass $pass: [expr {[llength $misses] / 4}] clock nets over the limit, $upsized drivers upsized, $twins split"
   if {[llength $misses] == 0} break
 }
+foreach {inst loads leaf worst} [lrange $misses 0 39] {
+  stage [format "left over the limit: %s, %s net with %d loads, %.3f ns" [$inst getName] [expr {$leaf ? "leaf" : "branch"}] [llength $loads] $worst]
+}
+
+# Move port registers that the tree clocks far from the mean onto a nearby leaf of the same source
+# Sign-off holds the registers on port and SRAM paths within 0.5 ns of the mean arrival, and in run
+# release-2 output registers were 0.54 ns late. A register more than port_offset_limit from the mean
+# moves to the leaf within move_radius, fed from the same clock gate or from the free-running tree,
+# whose registers arrive nearest the mean, if that is at least move_gain nearer than its own. The
+# clock gate or free tree behind a register is unchanged, so its function is too. Early registers
+# that no leaf can bring in are left to the ECO's delay cells.
+set port_offset_limit 0.3
+set move_radius 150.0
+set move_gain 0.1
+proc clock_source {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc slow_offset {pin mean} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} { return "" }
+  expr {[dict get $arrivals clk slow] * 1e9 - $mean}
+}
+detailed_placement
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+# Leaf nets of clk: source, driver location and the offset of their first register
+set leaf_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $leaf_nets $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+  set offset [slow_offset $pin $mean]
+  if {$offset eq ""} continue
+  dict set leaf_nets $net [list [clock_source $net] {*}[[$driver getInst] getLocation] $offset]
+}
+set moves 0
+set taken {}
+foreach cell [lsort -unique [port_registers]] {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {[llength $pin] != 1} continue
+  set offset [slow_offset $pin $mean]
+  if {$offset eq "" || abs($offset) <= $port_offset_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set own [$iterm getNet]
+  if {![dict exists $leaf_nets $own] || [llength [$own getITerms]] < 3} continue
+  set source [lindex [dict get $leaf_nets $own] 0]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_offset [expr {$offset > 0 ? $offset - $move_gain : $offset + $move_gain}]
+  dict for {net leaf} $leaf_nets {
+    lassign $leaf leaf_source leaf_x leaf_y leaf_offset
+    if {$leaf_source ne $source || $net eq $own} continue
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $move_radius * $dbu} continue
+    if {[dict exists $taken $net] && [dict get $taken $net] >= 4} continue
+    if {abs($leaf_offset) < abs($best_offset)} { lassign [list $net $leaf_offset] best best_offset }
+  }
+  if {$best eq ""} {
+    stage [format "%s %+.3f ns from the mean, no leaf of its source %.1f ns nearer within %.0f um" [get_full_name $cell] $offset $move_gain $move_radius]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr taken $best
+  incr moves
+  stage [format "%s %+.3f ns from the mean, moved to leaf net %s at %+.3f ns" [get_full_name $cell] $offset [$best getName] $best_offset]
+}
+stage "$moves port registers moved to another leaf"
 
 # Legalize the tree buffers
 detailed_placement
@@ -256,11 +347,8 @@ proc clock_summary {label} {
   stage "$label $line"
   puts $handle $line
 
-  # Registers on port paths, against the mean
-  # Scan and reset ports reach every register, so only the functional ports count.
-  set port_registers [concat \
-    [get_fanout -from [get_ports {view_* out_credit ring_in ring_shift ring_update}] -flat -endpoints_only -only_cells] \
-    [get_fanin -to [get_ports {view_ready out_* ring_out}] -flat -startpoints_only -only_cells]]
+  # Registers on port and SRAM paths, against the mean
+  set port_registers [port_registers]
   set register_clock_pins {}
   foreach pin [sta::all_registers -clock_pins] { dict set register_clock_pins [get_full_name $pin] $pin }
   set clock_pins {}

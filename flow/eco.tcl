@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/open.tcl
+source flow/port_registers.tcl
 load_stage route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -16,11 +17,7 @@ slack_line "routed"
 # Sign-off holds the registers on port paths, the SRAMs' included, within 0.5 ns of the mean clock
 # arrival. A leaf buffer whose port registers come more than 0.3 ns early gets a delay cell ahead of it.
 set early_limit 0.3
-set port_registers [concat \
-  [get_fanout -from [get_ports {view_* out_credit ring_in ring_shift ring_update}] -flat -endpoints_only -only_cells] \
-  [get_fanin -to [get_ports {view_ready out_* ring_out}] -flat -startpoints_only -only_cells] \
-  [get_fanout -from [get_pins {*u_macro/dout0[*] *u_macro/dout1[*]}] -flat -endpoints_only -only_cells] \
-  [get_fanin -to [get_pins {*u_macro/addr* *u_macro/din0[*] *u_macro/csb* *u_macro/web0 *u_macro/wmask0[*]}] -flat -startpoints_only -only_cells]]
+set port_registers [port_registers]
 set mean [mean_clock_arrival clk slow]
 set early {}
 foreach cell [lsort -unique $port_registers] {
@@ -37,9 +34,76 @@ foreach cell [lsort -unique $port_registers] {
 }
 stage [format "%d leaves with port registers more than %.1f ns before the mean of %.3f ns" [dict size $early] $early_limit $mean]
 
+# Pins over the slew limit at a corner, with the extracted wires: a list of pin names and slews
+proc slew_violators {corner} {
+  set file [report_file eco_slew_$corner.txt]
+  report_check_types -max_slew -violators -corner $corner > $file
+  set handle [open $file]
+  set found {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name slew]} { lappend found $name $slew }
+  }
+  close $handle
+  return $found
+}
+
+# The master of the same function with at least factor times the drive, else the strongest
+# A clock buffer that drives data is replaced by a data buffer.
+proc stronger_master {master factor} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+?)_(\d+)$} $master -> family size]} { return "" }
+  if {[regexp {__(dlygate|clkdlybuf|diode|s?dlclkp|fill|tap|conb|clkinv)} $family]} { return "" }
+  if {[string match *__clkbuf $family]} { set family [string map {__clkbuf __buf} $family] }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${family}_(\\d+)\$" [$candidate getName] -> candidate_size]} { lappend sizes $candidate_size }
+    }
+  }
+  set sizes [lsort -integer -unique $sizes]
+  foreach candidate_size $sizes {
+    if {$candidate_size > $size && $candidate_size >= $size * $factor} { return ${family}_$candidate_size }
+  }
+  set largest [lindex $sizes end]
+  if {$largest ne "" && ($largest > $size || "${family}_$size" ne $master)} { return ${family}_$largest }
+  return ""
+}
+
+# Upsize the drivers of data nets that the extracted wires put over the slew limit
+# The nets keep their extracted wires, so each round is judged on them. repair_design in this session
+# has no estimate for a net (EST-0027): in run release-2 it judged 237 pins over where extraction found
+# 41, and drove two new 340 um nets with clkbuf_1 cells, which with their antenna diodes reached
+# 1.34 ns. Drivers are sized for slew_target, which leaves room for diodes added afterwards.
+set slew_target 0.35
+proc upsize_slew_drivers {rounds} {
+  global slew_target
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set drivers {}
+    foreach {name slew} [slew_violators slow] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {![dict exists $drivers $inst] || $slew > [dict get $drivers $inst]} { dict set drivers $inst $slew }
+    }
+    set resized 0
+    dict for {inst slew} $drivers {
+      set master [stronger_master [[$inst getMaster] getName] [expr {$slew / $slew_target}]]
+      if {$master eq ""} continue
+      replace_cell [$inst getName] $master
+      incr resized
+    }
+    stage [format "slew round %d: %d drivers over the limit, %d upsized" $round [dict size $drivers] $resized]
+    if {$resized == 0} break
+  }
+}
+
 # Repair only what misses, with the routed cells held in place
 set setup_margin_eco 0.02
-set hold_margin_eco 0.02
+set hold_margin_eco 0.05
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 stage "routed: $slew_misses slew and $capacitance_misses capacitance misses"
@@ -61,7 +125,9 @@ if {[sta::worst_slack -max] < $setup_margin_eco || [sta::worst_slack -min] < $ho
       -buffer_name clock_delay_buffer -net_name clock_delay
     stage [format "%s %.3f ns early, %s ahead of it" [$leaf getName] $offset $cell]
   }
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # Clock buffers stay off data nets
+  set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
+  upsize_slew_drivers 3
   repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_eco -setup_margin $setup_margin_eco
 

@@ -25,9 +25,10 @@ stage [format "cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
 # Size the core from the utilization rule
 # (cell area + macro area) / (core area - keep-out) = target, with the keep-out a fixed share of the core.
+# Since RTL freeze the core keeps the size that the rule gave the frozen netlist; CORE_SIZE can override it.
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
-if {[info exists ::env(CORE_SIZE)]} {
-  lassign $::env(CORE_SIZE) core_width core_height
+if {[info exists ::env(CORE_SIZE)] || [info exists frozen_core_size]} {
+  lassign [expr {[info exists ::env(CORE_SIZE)] ? $::env(CORE_SIZE) : $frozen_core_size}] core_width core_height
   set core_width [snap $core_width $site_width]
   set core_height [snap $core_height $row_height]
   stage "core size fixed at $core_width x $core_height"
