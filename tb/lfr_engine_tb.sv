@@ -103,6 +103,7 @@ module lfr_engine_tb;
   logic        seen_reset;
   int          high_count;
   logic [1:0]  rst_n_before;
+  logic        core_reset_seen;
   int          owed;
   int          due [DUE_SLOTS];
   int          segment;
@@ -345,6 +346,7 @@ module lfr_engine_tb;
     seen_reset         = 1'b0;
     high_count         = 0;
     rst_n_before       = 2'b11;
+    core_reset_seen    = 1'b0;
     owed               = 0;
     segment            = 0;
     beat_index         = 0;
@@ -391,6 +393,9 @@ module lfr_engine_tb;
       end
       junk = flags[2];
       rst_n_before = {rst_n_before[0], rst_n};
+      // Outputs count only once the core has been in reset, two cycles after rst_n first falls
+      if (!rst_n_before[1])
+        core_reset_seen = 1'b1;
       rst_n      = flags[0];
       ring_rst_n = flags[1];
       drive_credit(cycle);
@@ -401,7 +406,7 @@ module lfr_engine_tb;
       check_outputs(cycle);
       if (view_valid && view_ready && !junk && segment < segment_count)
         next_view_beat();
-      if (out_valid && seen_reset) begin
+      if (out_valid && core_reset_seen) begin
         if (beats == figure_first)
           figure_first_cycle = cycle;
         if (beats == figure_last)
