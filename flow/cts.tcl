@@ -125,6 +125,114 @@ foreach iterm $detached {
   stage [format "%s/%s on leaf net %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
 }
 
+# Move port registers that the tree clocks far from the mean onto a nearby leaf of the same source
+# Sign-off holds the registers on port and SRAM paths within 0.5 ns of the mean arrival, and in run
+# release-2 output registers were 0.54 ns late. A register more than port_offset_limit from the mean
+# moves to the leaf within move_radius, fed from the same clock gate or from the free-running tree,
+# whose registers arrive nearest the mean, if that is at least move_gain nearer than its own. The
+# clock gate or free tree behind a register is unchanged, so its function is too. Early registers
+# that no leaf can bring in are left to the ECO's delay cells.
+set port_offset_limit 0.3
+set move_radius 150.0
+set move_gain 0.1
+set_propagated_clock [all_clocks]
+proc clock_source {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+proc slow_offset {pin mean} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk slow]} { return "" }
+  expr {[dict get $arrivals clk slow] * 1e9 - $mean}
+}
+detailed_placement
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+# Leaf nets of clk: source, driver location and the offset of their first register
+set leaf_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $leaf_nets $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+  set offset [slow_offset $pin $mean]
+  if {$offset eq ""} continue
+  dict set leaf_nets $net [list [clock_source $net] {*}[[$driver getInst] getLocation] $offset]
+}
+set moves 0
+set taken {}
+foreach cell [lsort -unique [port_registers]] {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {[llength $pin] != 1} continue
+  set offset [slow_offset $pin $mean]
+  if {$offset eq "" || abs($offset) <= $port_offset_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set own [$iterm getNet]
+  if {![dict exists $leaf_nets $own] || [llength [$own getITerms]] < 3} continue
+  set source [lindex [dict get $leaf_nets $own] 0]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_offset [expr {$offset > 0 ? $offset - $move_gain : $offset + $move_gain}]
+  dict for {net leaf} $leaf_nets {
+    lassign $leaf leaf_source leaf_x leaf_y leaf_offset
+    if {$leaf_source ne $source || $net eq $own} continue
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $move_radius * $dbu} continue
+    if {[dict exists $taken $net] && [dict get $taken $net] >= 4} continue
+    if {abs($leaf_offset) < abs($best_offset)} { lassign [list $net $leaf_offset] best best_offset }
+  }
+  if {$best eq ""} {
+    stage [format "%s %+.3f ns from the mean, no leaf of its source %.1f ns nearer within %.0f um" [get_full_name $cell] $offset $move_gain $move_radius]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  dict incr taken $best
+  incr moves
+  stage [format "%s %+.3f ns from the mean, moved to leaf net %s at %+.3f ns" [get_full_name $cell] $offset [$best getName] $best_offset]
+}
+stage "$moves port registers moved to another leaf"
+
+# Hang a leaf whose port registers arrive late one level higher
+# In run release-3 the output registers sat on leaves 0.40 ns after the mean at the tree and 0.53 ns
+# at sign-off, with no earlier leaf near them. A leaf whose latest port register is more than
+# hoist_limit after the mean takes its input from its parent buffer's input net, which takes one
+# buffer out of its path, if the parent is a buffer of the same tree, not the root buffer, and keeps
+# other loads.
+set hoist_limit 0.25
+detailed_placement
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set late_leaves {}
+foreach cell [lsort -unique [port_registers]] {
+  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {[llength $pin] != 1} continue
+  set offset [slow_offset $pin $mean]
+  if {$offset eq "" || $offset <= $hoist_limit} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {![dict exists $late_leaves $net] || $offset > [dict get $late_leaves $net]} { dict set late_leaves $net $offset }
+}
+set hoisted 0
+dict for {net offset} $late_leaves {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+  set input [[$driver getInst] findITerm A]
+  set parent_net [$input getNet]
+  set parent_driver [$parent_net getFirstOutput]
+  if {$parent_driver eq "NULL"} continue
+  set parent [$parent_driver getInst]
+  if {![regexp {__clkbuf_\d+$} [[$parent getMaster] getName]] || [string match *_root_buffer [$parent getName]]} continue
+  if {[llength [$parent_net getITerms]] < 3} continue
+  $input disconnect
+  $input connect [[$parent findITerm A] getNet]
+  incr hoisted
+  stage [format "leaf net %s, port registers up to %+.3f ns from the mean, now fed ahead of %s" [$net getName] $offset [$parent getName]]
+}
+stage "$hoisted late leaves hung one level higher"
+
 # Split the clock nets whose loads see too much slew
 # The tree builder sizes its buffers for Liberty's 1.5 ns limit, which left 14 flip-flop clock pins over
 # 150 ps at typical in the first routed run, and branch nets of up to 2.2 mm whose buffer inputs saw
@@ -226,76 +334,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 foreach {inst loads leaf worst} [lrange $misses 0 39] {
   stage [format "left over the limit: %s, %s net with %d loads, %.3f ns" [$inst getName] [expr {$leaf ? "leaf" : "branch"}] [llength $loads] $worst]
 }
-
-# Move port registers that the tree clocks far from the mean onto a nearby leaf of the same source
-# Sign-off holds the registers on port and SRAM paths within 0.5 ns of the mean arrival, and in run
-# release-2 output registers were 0.54 ns late. A register more than port_offset_limit from the mean
-# moves to the leaf within move_radius, fed from the same clock gate or from the free-running tree,
-# whose registers arrive nearest the mean, if that is at least move_gain nearer than its own. The
-# clock gate or free tree behind a register is unchanged, so its function is too. Early registers
-# that no leaf can bring in are left to the ECO's delay cells.
-set port_offset_limit 0.3
-set move_radius 150.0
-set move_gain 0.1
-proc clock_source {net} {
-  while 1 {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-proc slow_offset {pin mean} {
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals clk slow]} { return "" }
-  expr {[dict get $arrivals clk slow] * 1e9 - $mean}
-}
-detailed_placement
-estimate_parasitics -placement
-set mean [mean_clock_arrival clk slow]
-# Leaf nets of clk: source, driver location and the offset of their first register
-set leaf_nets {}
-foreach pin [sta::all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [dict exists $leaf_nets $net]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
-  set offset [slow_offset $pin $mean]
-  if {$offset eq ""} continue
-  dict set leaf_nets $net [list [clock_source $net] {*}[[$driver getInst] getLocation] $offset]
-}
-set moves 0
-set taken {}
-foreach cell [lsort -unique [port_registers]] {
-  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-  if {[llength $pin] != 1} continue
-  set offset [slow_offset $pin $mean]
-  if {$offset eq "" || abs($offset) <= $port_offset_limit} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set own [$iterm getNet]
-  if {![dict exists $leaf_nets $own] || [llength [$own getITerms]] < 3} continue
-  set source [lindex [dict get $leaf_nets $own] 0]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_offset [expr {$offset > 0 ? $offset - $move_gain : $offset + $move_gain}]
-  dict for {net leaf} $leaf_nets {
-    lassign $leaf leaf_source leaf_x leaf_y leaf_offset
-    if {$leaf_source ne $source || $net eq $own} continue
-    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $move_radius * $dbu} continue
-    if {[dict exists $taken $net] && [dict get $taken $net] >= 4} continue
-    if {abs($leaf_offset) < abs($best_offset)} { lassign [list $net $leaf_offset] best best_offset }
-  }
-  if {$best eq ""} {
-    stage [format "%s %+.3f ns from the mean, no leaf of its source %.1f ns nearer within %.0f um" [get_full_name $cell] $offset $move_gain $move_radius]
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $best
-  dict incr taken $best
-  incr moves
-  stage [format "%s %+.3f ns from the mean, moved to leaf net %s at %+.3f ns" [get_full_name $cell] $offset [$best getName] $best_offset]
-}
-stage "$moves port registers moved to another leaf"
 
 # Legalize the tree buffers
 detailed_placement

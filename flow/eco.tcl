@@ -74,6 +74,7 @@ proc stronger_master {master factor} {
 # 41, and drove two new 340 um nets with clkbuf_1 cells, which with their antenna diodes reached
 # 1.34 ns. Drivers are sized for slew_target, which leaves room for diodes added afterwards.
 set slew_target 0.35
+set eco_slew_limit 0.42
 proc upsize_slew_drivers {rounds} {
   global slew_target
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -127,6 +128,9 @@ if {[sta::worst_slack -max] < $setup_margin_eco || [sta::worst_slack -min] < $ho
   }
   # Clock buffers stay off data nets
   set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
+  # Judge slews against a limit below sign-off's: in run release-3 this extraction read tile bank
+  # din0 pins at 0.50 ns that sign-off's read at 0.56 ns
+  set_max_transition $eco_slew_limit [current_design]
   upsize_slew_drivers 3
   repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_eco -setup_margin $setup_margin_eco
