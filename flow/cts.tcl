@@ -125,6 +125,110 @@ foreach iterm $detached {
   stage [format "%s/%s on leaf net %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
 }
 
+# Split the clock nets whose loads see too much slew
+# The tree builder sizes its buffers for Liberty's 1.5 ns limit, which left 14 flip-flop clock pins over
+# 150 ps at typical in the first routed run, and branch nets of up to 2.2 mm whose buffer inputs saw
+# 0.66 ns at the slow corner in run release-2. A driver that misses the limit (0.2 ns at the slow corner
+# on a leaf net, 0.3 ns on a branch net) is made a clkbuf_16, and a clkbuf_16 that misses gets a twin on
+# the same input for half of its loads, so that no branch gains a level. A leaf twin sits among its
+# loads; a branch twin sits beside the driver, so that each of the two nets spans half the loads.
+set_propagated_clock [all_clocks]
+set register_clock_pins {}
+foreach pin [sta::all_registers -clock_pins] { dict set register_clock_pins [sta::sta_to_db_pin $pin] 1 }
+set leaf_slew_limit 0.2
+set branch_slew_limit 0.3
+set split_gap 100.0
+set split_master [[ord::get_db] findMaster $clock_root_cell]
+proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc center_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found item_x item_y
+    set x [expr {$x + $item_x}]
+    set y [expr {$y + $item_y}]
+  }
+  list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+}
+set split_count 0
+proc split_clock_nets {passes} {
+  global block register_clock_pins leaf_slew_limit branch_slew_limit split_gap split_master dbu split_count
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set misses {}
+    foreach inst [$block getInsts] {
+      if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL"} continue
+      set loads {}
+      set worst 0.0
+      set leaf 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        set pin [sta::find_pin [iterm_name $iterm]]
+        set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
+        if {[dict exists $register_clock_pins $iterm]} { set leaf 1 }
+      }
+      if {$worst > ($leaf ? $leaf_slew_limit : $branch_slew_limit)} { lappend misses $inst $loads $leaf $worst }
+    }
+    set upsized 0
+    set twins 0
+    foreach {inst loads leaf worst} $misses {
+      if {[$inst getMaster] ne $split_master} {
+        $inst swapMaster $split_master
+        incr upsized
+        continue
+      }
+      if {[llength $loads] < 2} continue
+      # Split the loads along the longer side of their box, at the widest gap if one is wider than
+      # split_gap, else at the median
+      # In run release-2 a leaf held the ring's reset synchronizer, which sits by its pin, and ring
+      # registers 620 um away; a median split put the twin between them, at 289 ps on the clock pins.
+      set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+      set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
+      set half [expr {[llength $sorted] / 2}]
+      set widest 0
+      for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+        if {$gap > $widest} { lassign [list $gap $index] widest cut }
+      }
+      if {$widest > $split_gap * $dbu} { set half $cut }
+      set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]
+      set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
+      lassign [$inst getLocation] driver_x driver_y
+      set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+      set far [expr {abs([lindex [center_of $low] [expr {$axis - 1}]] - $driver_position) > abs([lindex [center_of $high] [expr {$axis - 1}]] - $driver_position) ? $low : $high}]
+      incr split_count
+      set twin [odb::dbInst_create $block $split_master clock_split_buffer_$split_count]
+      if {$leaf} {
+        $twin setLocation {*}[center_of $far]
+      } else {
+        $twin setLocation $driver_x $driver_y
+      }
+      $twin setPlacementStatus PLACED
+      set twin_net [odb::dbNet_create $block clock_split_$split_count]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect [[$inst findITerm A] getNet]
+      [$twin findITerm X] connect $twin_net
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      incr twins
+    }
+    global_connect
+    stage "slew pass $pass: [expr {[llength $misses] / 4}] clock nets over the limit, $upsized drivers upsized, $twins split"
+    if {[llength $misses] == 0} break
+  }
+  return $misses
+}
+split_clock_nets 4
+
 # Move port registers that the tree clocks far from the mean onto a nearby leaf of the same source
 # Sign-off holds the registers on port and SRAM paths within 0.5 ns of the mean arrival, and in run
 # release-2 output registers were 0.54 ns late. A register more than port_offset_limit from the mean
@@ -233,105 +337,8 @@ dict for {net offset} $late_leaves {
 }
 stage "$hoisted late leaves hung one level higher"
 
-# Split the clock nets whose loads see too much slew
-# The tree builder sizes its buffers for Liberty's 1.5 ns limit, which left 14 flip-flop clock pins over
-# 150 ps at typical in the first routed run, and branch nets of up to 2.2 mm whose buffer inputs saw
-# 0.66 ns at the slow corner in run release-2. A driver that misses the limit (0.2 ns at the slow corner
-# on a leaf net, 0.3 ns on a branch net) is made a clkbuf_16, and a clkbuf_16 that misses gets a twin on
-# the same input for half of its loads, so that no branch gains a level. A leaf twin sits among its
-# loads; a branch twin sits beside the driver, so that each of the two nets spans half the loads.
-set_propagated_clock [all_clocks]
-set register_clock_pins {}
-foreach pin [sta::all_registers -clock_pins] { dict set register_clock_pins [sta::sta_to_db_pin $pin] 1 }
-set leaf_slew_limit 0.2
-set branch_slew_limit 0.3
-set split_gap 100.0
-set split_master [[ord::get_db] findMaster $clock_root_cell]
-proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-proc center_of {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found item_x item_y
-    set x [expr {$x + $item_x}]
-    set y [expr {$y + $item_y}]
-  }
-  list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
-}
-set split_count 0
-for {set pass 1} {$pass <= 4} {incr pass} {
-  detailed_placement
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set misses {}
-  foreach inst [$block getInsts] {
-    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    set loads {}
-    set worst 0.0
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      lappend loads $iterm
-      set pin [sta::find_pin [iterm_name $iterm]]
-      set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
-      if {[dict exists $register_clock_pins $iterm]} { set leaf 1 }
-    }
-    if {$worst > ($leaf ? $leaf_slew_limit : $branch_slew_limit)} { lappend misses $inst $loads $leaf $worst }
-  }
-  set upsized 0
-  set twins 0
-  foreach {inst loads leaf worst} $misses {
-    if {[$inst getMaster] ne $split_master} {
-      $inst swapMaster $split_master
-      incr upsized
-      continue
-    }
-    if {[llength $loads] < 2} continue
-    # Split the loads along the longer side of their box, at the widest gap if one is wider than
-    # split_gap, else at the median
-    # In run release-2 a leaf held the ring's reset synchronizer, which sits by its pin, and ring
-    # registers 620 um away; a median split put the twin between them, at 289 ps on the clock pins.
-    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
-    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
-    set half [expr {[llength $sorted] / 2}]
-    set widest 0
-    for {set index 1} {$index < [llength $sorted]} {incr index} {
-      set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
-      if {$gap > $widest} { lassign [list $gap $index] widest cut }
-    }
-    if {$widest > $split_gap * $dbu} { set half $cut }
-    set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]
-    set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
-    lassign [$inst getLocation] driver_x driver_y
-    set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
-    set far [expr {abs([lindex [center_of $low] [expr {$axis - 1}]] - $driver_position) > abs([lindex [center_of $high] [expr {$axis - 1}]] - $driver_position) ? $low : $high}]
-    incr split_count
-    set twin [odb::dbInst_create $block $split_master clock_split_buffer_$split_count]
-    if {$leaf} {
-      $twin setLocation {*}[center_of $far]
-    } else {
-      $twin setLocation $driver_x $driver_y
-    }
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block clock_split_$split_count]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    incr twins
-  }
-  global_connect
-  stage "slew pass $pass: [expr {[llength $misses] / 4}] clock nets over the limit, $upsized drivers upsized, $twins split"
-  if {[llength $misses] == 0} break
-}
-foreach {inst loads leaf worst} [lrange $misses 0 39] {
+# Split again the nets that the moves and hoists loaded
+foreach {inst loads leaf worst} [lrange [split_clock_nets 2] 0 39] {
   stage [format "left over the limit: %s, %s net with %d loads, %.3f ns" [$inst getName] [expr {$leaf ? "leaf" : "branch"}] [llength $loads] $worst]
 }
 
