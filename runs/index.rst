@@ -110,6 +110,15 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - 0 GCells
      - 0 router markers, DRC and LVS clean
      - 79,571 cells, 554,125 um2, utilisation_pct 46.7
+   * - ``release-3``
+     - 2c45723, from synthesis in the working build folder
+     - make signoff, SIGNOFF FAIL (gatesim, a bench fault fixed in 23631bb), OPEN (clocks, electrical)
+     - +0.461 (func, extracted)
+     - 0
+     - +0.040 (worst mode)
+     - 0 GCells
+     - 0 router markers, DRC and LVS clean
+     - 79,001 cells, 547,656 um2, utilisation_pct 46.6
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout
@@ -141,3 +150,4 @@ Records
    route-1
    clock-1
    release-1
+   release-3
