@@ -198,4 +198,6 @@ RTL changes made after freeze for that reason.
        checks that ``view_ready`` falls at an edge of ``clk``. It failed
        on the design before the change (``view_ready`` fell 5.0 ns after
        the edge) and passes after it. The bench's check of the outputs in
-       reset follows the two-cycle lag.
+       reset follows the two-cycle lag. The path from the synchronizer to
+       ``view_ready`` is now timed: +2.507 ns of output setup at
+       ss_100C_1v60 in run ``release-3``.
