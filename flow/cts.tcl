@@ -151,83 +151,81 @@ proc center_of {iterms} {
   list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
 }
 set split_count 0
-proc split_clock_nets {passes} {
-  global block register_clock_pins leaf_slew_limit branch_slew_limit split_gap split_master dbu split_count
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    detailed_placement
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set misses {}
-    foreach inst [$block getInsts] {
-      if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
-      set net [[$inst findITerm X] getNet]
-      if {$net eq "NULL"} continue
-      set loads {}
-      set worst 0.0
-      set leaf 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lappend loads $iterm
-        set pin [sta::find_pin [iterm_name $iterm]]
-        set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
-        if {[dict exists $register_clock_pins $iterm]} { set leaf 1 }
-      }
-      if {$worst > ($leaf ? $leaf_slew_limit : $branch_slew_limit)} { lappend misses $inst $loads $leaf $worst }
+for {set pass 1} {$pass <= 4} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set misses {}
+  foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set worst 0.0
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lappend loads $iterm
+      set pin [sta::find_pin [iterm_name $iterm]]
+      set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
+      if {[dict exists $register_clock_pins $iterm]} { set leaf 1 }
     }
-    set upsized 0
-    set twins 0
-    foreach {inst loads leaf worst} $misses {
-      if {[$inst getMaster] ne $split_master} {
-        $inst swapMaster $split_master
-        incr upsized
-        continue
-      }
-      if {[llength $loads] < 2} continue
-      # Split the loads along the longer side of their box, at the widest gap if one is wider than
-      # split_gap, else at the median
-      # In run release-2 a leaf held the ring's reset synchronizer, which sits by its pin, and ring
-      # registers 620 um away; a median split put the twin between them, at 289 ps on the clock pins.
-      set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
-      set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-      set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
-      set half [expr {[llength $sorted] / 2}]
-      set widest 0
-      for {set index 1} {$index < [llength $sorted]} {incr index} {
-        set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
-        if {$gap > $widest} { lassign [list $gap $index] widest cut }
-      }
-      if {$widest > $split_gap * $dbu} { set half $cut }
-      set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]
-      set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
-      lassign [$inst getLocation] driver_x driver_y
-      set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
-      set far [expr {abs([lindex [center_of $low] [expr {$axis - 1}]] - $driver_position) > abs([lindex [center_of $high] [expr {$axis - 1}]] - $driver_position) ? $low : $high}]
-      incr split_count
-      set twin [odb::dbInst_create $block $split_master clock_split_buffer_$split_count]
-      if {$leaf} {
-        $twin setLocation {*}[center_of $far]
-      } else {
-        $twin setLocation $driver_x $driver_y
-      }
-      $twin setPlacementStatus PLACED
-      set twin_net [odb::dbNet_create $block clock_split_$split_count]
-      $twin_net setSigType CLOCK
-      [$twin findITerm A] connect [[$inst findITerm A] getNet]
-      [$twin findITerm X] connect $twin_net
-      foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $twin_net
-      }
-      incr twins
-    }
-    global_connect
-    stage "slew pass $pass: [expr {[llength $misses] / 4}] clock nets over the limit, $upsized drivers upsized, $twins split"
-    if {[llength $misses] == 0} break
+    if {$worst > ($leaf ? $leaf_slew_limit : $branch_slew_limit)} { lappend misses $inst $loads $leaf $worst }
   }
-  return $misses
+  set upsized 0
+  set twins 0
+  foreach {inst loads leaf worst} $misses {
+    if {[$inst getMaster] ne $split_master} {
+      $inst swapMaster $split_master
+      incr upsized
+      continue
+    }
+    if {[llength $loads] < 2} continue
+    # Split the loads along the longer side of their box, at the widest gap if one is wider than
+    # split_gap, else at the median
+    # In run release-2 a leaf held the ring's reset synchronizer, which sits by its pin, and ring
+    # registers 620 um away; a median split put the twin between them, at 289 ps on the clock pins.
+    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] $axis] }]]
+    set half [expr {[llength $sorted] / 2}]
+    set widest 0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+      if {$gap > $widest} { lassign [list $gap $index] widest cut }
+    }
+    if {$widest > $split_gap * $dbu} { set half $cut }
+    set low [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 0 }]
+    set high [lmap item [lrange $sorted $half end] { lindex $item 0 }]
+    lassign [$inst getLocation] driver_x driver_y
+    set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set far [expr {abs([lindex [center_of $low] [expr {$axis - 1}]] - $driver_position) > abs([lindex [center_of $high] [expr {$axis - 1}]] - $driver_position) ? $low : $high}]
+    incr split_count
+    set twin [odb::dbInst_create $block $split_master clock_split_buffer_$split_count]
+    if {$leaf} {
+      $twin setLocation {*}[center_of $far]
+    } else {
+      $twin setLocation $driver_x $driver_y
+    }
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block clock_split_$split_count]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr twins
+  }
+  global_connect
+  stage "slew pass $pass: [expr {[llength $misses] / 4}] clock nets over the limit, $upsized drivers upsized, $twins split"
+  if {[llength $misses] == 0} break
 }
-split_clock_nets 4
+foreach {inst loads leaf worst} [lrange $misses 0 39] {
+  stage [format "left over the limit: %s, %s net with %d loads, %.3f ns" [$inst getName] [expr {$leaf ? "leaf" : "branch"}] [llength $loads] $worst]
+}
 
 # Move port registers that the tree clocks far from the mean onto a nearby leaf of the same source
 # Sign-off holds the registers on port and SRAM paths within 0.5 ns of the mean arrival, and in run
@@ -239,7 +237,6 @@ split_clock_nets 4
 set port_offset_limit 0.3
 set move_radius 150.0
 set move_gain 0.1
-set_propagated_clock [all_clocks]
 proc clock_source {net} {
   while 1 {
     set driver [$net getFirstOutput]
@@ -299,48 +296,6 @@ foreach cell [lsort -unique [port_registers]] {
   stage [format "%s %+.3f ns from the mean, moved to leaf net %s at %+.3f ns" [get_full_name $cell] $offset [$best getName] $best_offset]
 }
 stage "$moves port registers moved to another leaf"
-
-# Hang a leaf whose port registers arrive late one level higher
-# In run release-3 the output registers sat on leaves 0.40 ns after the mean at the tree and 0.53 ns
-# at sign-off, with no earlier leaf near them. A leaf whose latest port register is more than
-# hoist_limit after the mean takes its input from its parent buffer's input net, which takes one
-# buffer out of its path, if the parent is a buffer of the same tree, not the root buffer, and keeps
-# other loads.
-set hoist_limit 0.25
-detailed_placement
-estimate_parasitics -placement
-set mean [mean_clock_arrival clk slow]
-set late_leaves {}
-foreach cell [lsort -unique [port_registers]] {
-  set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
-  if {[llength $pin] != 1} continue
-  set offset [slow_offset $pin $mean]
-  if {$offset eq "" || $offset <= $hoist_limit} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {![dict exists $late_leaves $net] || $offset > [dict get $late_leaves $net]} { dict set late_leaves $net $offset }
-}
-set hoisted 0
-dict for {net offset} $late_leaves {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {__clkbuf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
-  set input [[$driver getInst] findITerm A]
-  set parent_net [$input getNet]
-  set parent_driver [$parent_net getFirstOutput]
-  if {$parent_driver eq "NULL"} continue
-  set parent [$parent_driver getInst]
-  if {![regexp {__clkbuf_\d+$} [[$parent getMaster] getName]] || [string match *_root_buffer [$parent getName]]} continue
-  if {[llength [$parent_net getITerms]] < 3} continue
-  $input disconnect
-  $input connect [[$parent findITerm A] getNet]
-  incr hoisted
-  stage [format "leaf net %s, port registers up to %+.3f ns from the mean, now fed ahead of %s" [$net getName] $offset [$parent getName]]
-}
-stage "$hoisted late leaves hung one level higher"
-
-# Split again the nets that the moves and hoists loaded
-foreach {inst loads leaf worst} [lrange [split_clock_nets 2] 0 39] {
-  stage [format "left over the limit: %s, %s net with %d loads, %.3f ns" [$inst getName] [expr {$leaf ? "leaf" : "branch"}] [llength $loads] $worst]
-}
 
 # Legalize the tree buffers
 detailed_placement
