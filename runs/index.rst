@@ -119,6 +119,15 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - 0 GCells
      - 0 router markers, DRC and LVS clean
      - 79,001 cells, 547,656 um2, utilisation_pct 46.6
+   * - ``release-4``
+     - 5e1f839, clock tree onward on release-3's placement
+     - sign-off stopped in DRC; OPEN (clocks, electrical), worse than release-3
+     - not read (slack check passed)
+     - 0
+     - not read (slack check passed)
+     - 0 GCells
+     - 0 router markers; DRC and LVS not run
+     - port skew 0.542 ns, 13 pins over the slew limit (worst 0.681 ns)
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout
@@ -151,3 +160,4 @@ Records
    clock-1
    release-1
    release-3
+   release-4
