@@ -544,10 +544,15 @@ loads, cut at the widest gap between them if one is wider than 100 um, so
 that no branch gains a level. A register on a port or SRAM path that
 arrives more than 0.3 ns from the mean moves to a leaf within 150 um, fed
 from the same clock gate or from the free-running tree, that arrives at
-least 0.1 ns nearer the mean. After routing, the timing ECO puts a delay
-cell ahead of each leaf whose registers on port or SRAM paths still arrive
-more than 0.3 ns before the mean, because sign-off holds those registers
-within 0.5 ns of it.
+least 0.1 ns nearer the mean. After routing, the timing ECO judges the
+tree on the extracted wires, because sign-off holds the registers on port
+and SRAM paths within 0.5 ns of the mean and register clock pins to 150 ps
+at tt_025C_1v80. It puts a delay cell ahead of each leaf whose port or
+SRAM registers arrive more than 0.3 ns before the mean, moves a port
+register more than 0.45 ns after the mean to a leaf within 150 um of the
+same source that arrives at least 0.05 ns earlier, and gives a leaf whose
+clock pins see more than 0.2 ns at ss_100C_1v60 a twin driver for its far
+half.
 
 Resets
 ^^^^^^
