@@ -128,6 +128,15 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - 0 GCells
      - 0 router markers; DRC and LVS not run
      - port skew 0.542 ns, 13 pins over the slew limit (worst 0.681 ns)
+   * - ``release-5``
+     - 1d8253d, extraction and ECO onward on release-3's route
+     - make signoff, SIGNOFF OPEN (clocks, electrical)
+     - +0.457 (func, extracted)
+     - 0
+     - +0.041 (worst mode)
+     - 0 GCells
+     - 0 router markers, DRC and LVS clean
+     - 79,007 cells, 548,133 um2, utilisation_pct 46.6
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout
@@ -161,3 +170,4 @@ Records
    release-1
    release-3
    release-4
+   release-5
