@@ -53,5 +53,16 @@ foreach clock {clk ring_clk} {
     if {abs($offset) > abs($farthest)} { set farthest $offset }
   }
   say [format "%s: mean arrival %.3f ns, port registers farthest %+.3f ns from it" $clock $mean $farthest]
+
+  # Spread over the register and SRAM clock pins
+  set times {}
+  dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] { lappend times [lindex [dict values $corners] 0] }
+  foreach pin [get_pins -quiet {*u_macro/clk0 *u_macro/clk1}] {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals $clock]} { lappend times [lindex [dict values [dict get $arrivals $clock]] 0] }
+  }
+  set times [lsort -real $times]
+  say [format "%s: %d register and SRAM clock pins from %.3f to %.3f ns, spread %.3f ns" $clock [llength $times] \
+    [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] [expr {([lindex $times end] - [lindex $times 0]) * 1e9}]]
 }
 close $summary
