@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/open.tcl
+source flow/groups.tcl
 load_stage route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -80,6 +81,47 @@ proc upsize_slew_drivers {rounds} {
   }
 }
 
+# Split the nets whose wire alone takes a load over the slew limit
+# In run release-7 a buf_16 drove the loader's write bus 710 um to a tile bank's din0 at 0.267 ns of
+# output slew, and the pin read 0.515 ns. Where the strongest driver is not enough, a repeater halfway
+# to the loads that miss drives them and every other load nearer to it than to the driver.
+set repeater_cell sky130_fd_sc_hd__buf_8
+proc repeat_slew_nets {} {
+  global repeater_cell
+  set misses {}
+  foreach {name slew} [slew_violators slow] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    dict lappend misses $net $iterm
+  }
+  set count 0
+  dict for {net far} $misses {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set far_x [expr {[tcl::mathop::+ {*}[lmap iterm $far { lindex [$iterm getAvgXY] 1 }]] / [llength $far]}]
+    set far_y [expr {[tcl::mathop::+ {*}[lmap iterm $far { lindex [$iterm getAvgXY] 2 }]] / [llength $far]}]
+    set x [expr {round(($driver_x + $far_x) / 2.0)}]
+    set y [expr {round(($driver_y + $far_y) / 2.0)}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {[lsearch -exact $far $iterm] >= 0
+          || abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} { lappend loads $iterm }
+    }
+    set repeater_net [new_buffer slew_repeater_[incr count] [[ord::get_db] findMaster $repeater_cell] $net $x $y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $repeater_net
+    }
+    stage [format "slew repeater %d on %s at (%.1f %.1f) for %d of its loads" $count [$net getName] \
+      [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}] [llength $loads]]
+  }
+  return $count
+}
+
 # Repair only what misses, with the routed cells held in place
 set setup_margin_eco 0.02
 set hold_margin_eco 0.05
@@ -101,6 +143,7 @@ if {[sta::worst_slack -max] < $setup_margin_eco || [sta::worst_slack -min] < $ho
   # repair adds after this step
   set_max_transition $eco_slew_limit [current_design]
   upsize_slew_drivers 3
+  if {[repeat_slew_nets]} { upsize_slew_drivers 1 }
   repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin_eco -setup_margin $setup_margin_eco
 
