@@ -239,14 +239,39 @@ while {[llength $pending]} {
 }
 stage "[llength $swept] dead cells swept"
 
-# Estimate the new wires from placement, and take the base wires from their extraction
-estimate_parasitics -placement
+# Take the base wires from their extraction, and give each new net a wire load from its pin box
+# A net that the extraction lacks keeps only its pin loads after read_spef, which put the advance
+# decision 0.9 ns ahead of its routed slack in the first trial. On that trial's routed ECO the
+# kit's maximum rules gave the new nets 0.20 fF for each um of their pin box's half perimeter
+# (0.155 to 0.305 over 75 nets).
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
-advance_slack "patched, new wires estimated"
+set new_wire_cap 0.20e-3
+proc load_new_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match functional_eco_net_* [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set_load [expr {$length * $::new_wire_cap}] [get_nets -quiet [$net getName]]
+    incr count
+  }
+  stage "$count new nets loaded with [expr {$::new_wire_cap * 1e3}] fF per um of their pin box"
+}
+load_new_nets
+advance_slack "patched, new wires loaded by length"
 
 # Upsize the patch's gates on the advance decision path
 # Each round takes the single size step that gains most, until the slack reaches sizing_target.
-set sizing_target 0.3
+# The target leaves room for the rerouted base nets, which the length loads leave out: in the first
+# trial they took another 0.27 ns from the routed slack.
+set sizing_target 0.5
 proc advance_path_cells {} {
   set path [find_timing_paths -to [advance_pins] -path_delay max -corner slow]
   set cells {}
@@ -319,13 +344,19 @@ foreach inst [$block getInsts] {
 }
 stage "$freed fill cells removed next to the new cells"
 
-# Legalize the new cells alone
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added_cells $inst] >= 0} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
+# Lock every placed cell but those given, for a placer run that may move only those
+proc lock_placed {free} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $free $inst] >= 0} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  return $held
 }
+
+# Legalize the new cells alone
+set held [lock_placed $added_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
@@ -470,7 +501,8 @@ stage "chain list written to $eco_dir/scan_chains.txt"
 global_connect
 check_cell_limit [count_changes [eco_report functional_eco_placed_cells.txt]]
 
-advance_slack "placed, new wires estimated"
+load_new_nets
+advance_slack "placed, new wires loaded by length"
 
 # Route the changed nets again
 set destroyed 0
@@ -492,7 +524,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set antennas [check_antennas -report_file [eco_report functional_eco_antennas_$round.txt]]
   stage "antenna check $round: $antennas nets break the rule"
   if {$antennas == 0} break
+
+  # The diodes need free sites, and only they may move
+  remove_fillers
+  set held [lock_placed {}]
   repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+  foreach inst $held { $inst setPlacementStatus PLACED }
   detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
 }
 if {$antennas > 0} { error "$antennas nets still break the antenna rule" }
