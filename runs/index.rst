@@ -137,6 +137,24 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - 0 GCells
      - 0 router markers, DRC and LVS clean
      - 79,007 cells, 548,133 um2, utilisation_pct 46.6
+   * - ``clock-2``
+     - 25cf8f6 placement, tree stage of e50a2bc
+     - clock tree, six trials
+     - +0.407 after the tree and its repair (flow mode)
+     - 0
+     - +0.091 (flow mode)
+     - not routed
+     - not routed
+     - ``clk`` spread 1.15 to 0.26 ns, estimated
+   * - ``release-6``
+     - e50a2bc, empty build folder
+     - timing ECO on the routed database; sign-off not run (netlist naming fault)
+     - +0.545 (flow mode, kit's max rules)
+     - 0
+     - +0.051 (flow mode, kit's min rules, after the ECO)
+     - 0 GCells
+     - 0 router violations; DRC and LVS not run
+     - designed tree, ``clk`` spread 0.328 ns estimated after the tree
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout
@@ -171,3 +189,5 @@ Records
    release-3
    release-4
    release-5
+   clock-2
+   release-6
