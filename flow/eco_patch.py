@@ -3,8 +3,10 @@
 import argparse
 import fnmatch
 import hashlib
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -321,6 +323,10 @@ def state_instances(netlist):
 CLOCK_PINS = {"CLK", "GATE_CLK", "clk0", "clk1"}
 SCAN_PINS = {"SCD", "SCE"}
 INVERTER = "sky130_fd_sc_hd__inv_1"
+LEVEL_DELAY = 0.3
+REMAP_SCRIPTS = ["strash; map", "strash; dch; map", "strash; dch -f; map -B 0.9", "strash; balance; map",
+                 "strash; dc2; map",
+                 "strash; balance; rewrite; refactor; balance; rewrite; rewrite -z; balance; refactor -z; rewrite -z; balance; map"]
 
 
 def main():
@@ -332,6 +338,10 @@ def main():
     parser.add_argument("--out", required=True, help="patch to write")
     parser.add_argument("--prefix", default="functional_eco")
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that the layout adds or rewires, not compared")
+    parser.add_argument("--arrivals", help="base nets with their latest rise and fall arrival at the slow corner")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC program that maps the copied logic again")
+    parser.add_argument("--dont-use", nargs="*", default=[], help="cells that the new mapping may not use")
+    parser.add_argument("--work", help="folder for the mapping's files")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -533,6 +543,10 @@ def main():
     if not anchors:
         raise SystemExit("[eco_patch] nothing to anchor the new cells to")
     start = (sum(x for x, y in anchors) / len(anchors), sum(y for x, y in anchors) / len(anchors))
+
+    # Map the copied logic again with the base's arrival times at its inputs
+    if arguments.arrivals:
+        patch = remap(patch, reconnections, net_info, start, arguments, new_name)
     positions = {entry["name"]: start for entry in patch}
     fixed = defaultdict(list)
     for name, pin, mapped in reconnections:
@@ -599,6 +613,154 @@ def main():
     copied = sum(1 for entry in patch if entry["copied"] and not entry["flop"])
     inverters = sum(1 for entry in patch if not entry["copied"])
     stage("%d flip-flops, %d copied gates and %d inverters in %s" % (len(added), copied, inverters, arguments.out))
+
+
+def remap(patch, reconnections, net_info, start, arguments, new_name):
+    """The patch with its gates mapped again by ABC for the latest arrival at its outputs."""
+    arrivals = {}
+    with open(arguments.arrivals) as handle:
+        for line in handle:
+            name, rise, fall = line.split()
+            try:
+                arrivals[name.replace("\\", "")] = max(float(rise), float(fall))
+            except ValueError:
+                continue
+    gates = [entry for entry in patch if not entry["flop"]]
+    flops = [entry for entry in patch if entry["flop"]]
+    cells = read_liberty([arguments.liberty[0]])
+
+    # Signals of the copied logic: base nets by their nearest candidate, and new nets
+    signals = {}
+
+    def signal(connection):
+        kind, target = connection
+        key = (kind, tuple(target) if kind == "base" else target)
+        if key not in signals:
+            signals[key] = "s%d" % len(signals)
+        return signals[key]
+
+    driven = set()
+    for entry in gates:
+        for pin, connection in entry["pins"].items():
+            if pin in cells[entry["master"]]["outputs"]:
+                driven.add(signal(connection))
+    used = set()
+    for entry in gates:
+        for pin, connection in entry["pins"].items():
+            if pin not in cells[entry["master"]]["outputs"]:
+                used.add(signal(connection))
+    consumed = set()
+    for entry in flops:
+        for pin, connection in entry["pins"].items():
+            if connection[0] in ("net", "base"):
+                consumed.add(signal(connection))
+    for name, pin, mapped in reconnections:
+        consumed.add(signal(mapped))
+    outputs = sorted(name for name in driven if name in consumed or
+                     any(key[0] == "base" and value == name for key, value in signals.items()))
+    inputs = sorted(used - driven)
+    by_name = {value: key for key, value in signals.items()}
+
+    def arrival(name):
+        kind, target = by_name[name]
+        if kind == "base":
+            nearest = min(target, key=lambda net: abs(net_info[net][1] - start[0]) + abs(net_info[net][2] - start[1]))
+            return arrivals.get(nearest, 0.0)
+        return arrivals.get(target, 0.0)
+
+    # Write the logic with its input arrivals, in picoseconds
+    work = arguments.work or "."
+    blif = "%s/remap_in.blif" % work
+    mapped_blif = "%s/remap_out.blif" % work
+    with open(blif, "w") as handle:
+        handle.write(".model patch\n.inputs %s\n.outputs %s\n" % (" ".join(inputs), " ".join(outputs)))
+        for name in inputs:
+            handle.write(".input_arrival %s %.0f %.0f\n" % (name, 1000 * arrival(name), 1000 * arrival(name)))
+        written = set(inputs)
+        pending = list(gates)
+        while pending:
+            ready = [entry for entry in pending if all(
+                signal(connection) in written for pin, connection in entry["pins"].items()
+                if pin not in cells[entry["master"]]["outputs"])]
+            if not ready:
+                raise SystemExit("[eco_patch] the copied logic has a loop")
+            for entry in ready:
+                pins = " ".join("%s=%s" % (pin, signal(connection)) for pin, connection in sorted(entry["pins"].items()))
+                handle.write(".gate %s %s\n" % (entry["master"], pins))
+                written |= {signal(connection) for pin, connection in entry["pins"].items()
+                            if pin in cells[entry["master"]]["outputs"]}
+                pending.remove(entry)
+        handle.write(".end\n")
+    latest = max(arrival(name) for name in inputs)
+    stage("%d gates with %d inputs and %d outputs to map again, latest input at %.3f ns" % (len(gates), len(inputs), len(outputs), latest))
+
+    # Map with a few scripts and keep the result whose outputs settle first
+    # ABC ignores the arrival times in the file, so each result is judged here by its inputs' arrival
+    # and a fixed delay for each level of gates.
+    library = read_liberty([arguments.liberty[0]])
+    excluded = " ".join("-X %s" % name for name in sorted(library)
+                        if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.dont_use))
+
+    def settle(entries):
+        times = {name: arrival(name) for name in inputs}
+        pending = list(entries)
+        while pending:
+            progress = False
+            for master, pins in list(pending):
+                sources = [net for pin, net in pins.items() if pin not in library[master]["outputs"]]
+                if all(net in times for net in sources):
+                    for pin, net in pins.items():
+                        if pin in library[master]["outputs"]:
+                            times[net] = max([times[source] for source in sources] + [0.0]) + LEVEL_DELAY
+                    pending.remove((master, pins))
+                    progress = True
+            if not progress:
+                return float("inf")
+        return max(times.get(name, float("inf")) for name in outputs)
+
+    original = [(entry["master"], {pin: signal(connection) for pin, connection in entry["pins"].items()}) for entry in gates]
+    best = (settle(original), len(original), "copied", original)
+    stage("copied gates: outputs settle at %.3f ns by levels, %d gates" % best[:2])
+    for number, commands in enumerate(REMAP_SCRIPTS):
+        mapped_blif = "%s/remap_out_%d.blif" % (work, number)
+        script = "read_lib -w %s %s; read_blif %s; %s; topo; write_blif %s" % (
+            excluded, arguments.liberty[0], blif, commands, mapped_blif)
+        result = subprocess.run([arguments.abc, "-c", script], capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(mapped_blif):
+            raise SystemExit("[eco_patch] ABC failed: " + result.stdout[-2000:] + result.stderr[-2000:])
+        entries = []
+        for statement in open(mapped_blif).read().replace("\\\n", " ").split("\n"):
+            words = statement.split()
+            if words and words[0] == ".gate":
+                entries.append((words[1], dict(word.split("=", 1) for word in words[2:])))
+            elif words and words[0] == ".names":
+                entries = None
+                break
+        if entries is None:
+            stage("%s: a constant or a copy at an output, not taken" % commands)
+            continue
+        candidate = (settle(entries), len(entries), commands, entries)
+        stage("%s: outputs settle at %.3f ns by levels, %d gates" % (commands, candidate[0], candidate[1]))
+        if candidate[:2] < best[:2]:
+            best = candidate
+    if best[2] == "copied":
+        return patch
+    entries = best[3]
+    names = {}
+    result_patch = list(flops)
+    for master, pins in entries:
+        entry = {"name": new_name("cell"), "master": master, "pins": {}, "flop": False, "copied": True}
+        for pin, name in pins.items():
+            if name in by_name:
+                kind, target = by_name[name]
+                entry["pins"][pin] = (kind, list(target) if kind == "base" else target)
+            else:
+                if name not in names:
+                    names[name] = ("net", new_name("net"))
+                entry["pins"][pin] = names[name]
+        result_patch.append(entry)
+    stage("mapped again by %s to %d gates, from %d" % (best[2], len(entries), len(gates)))
+    return result_patch
 
 
 def verify(base, new, cells, functions, patch, released, connections, inserted):

@@ -40,11 +40,34 @@ foreach net [$block getNets] {
 close $handle
 stage "wrote base.v and base_nets.txt"
 
+# Parasitics of the base wires, for the slack of the changed paths
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
+slack_line "base"
+advance_slack "base, extracted"
+suppress_message STA 1648
+suppress_message STA 1650
+
+# Write the latest arrival of each base net at the slow corner, by which the patch's logic is mapped again
+set handle [open $eco_dir/base_arrivals.txt w]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} continue
+  if {[catch {sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]} pin] || $pin in {"" NULL}} continue
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {[string is double -strict $rise] && [string is double -strict $fall]} {
+    puts $handle [format "%s %.3f %.3f" [$net getName] $rise $fall]
+  }
+}
+close $handle
+stage "wrote base_arrivals.txt"
+
 # Compute the patch from the resynthesized netlist
 set liberty_files [list $lib_slow {*}$sram_libs]
 set patch_file $eco_dir/patch.txt
 set command [list python3 flow/eco_patch.py --base $eco_dir/base.v --new $new_netlist --liberty {*}$liberty_files \
-  --nets $eco_dir/base_nets.txt --out $patch_file --inserted "scan_out*"]
+  --nets $eco_dir/base_nets.txt --out $patch_file --inserted "scan_out*" \
+  --arrivals $eco_dir/base_arrivals.txt --dont-use {*}$dont_use --work $eco_dir]
 if {[catch {exec {*}$command 2>@1} output]} {
   puts $output
   error "the patch could not be computed"
@@ -108,12 +131,6 @@ proc check_cell_limit {changes} {
   stage "$count cells added or moved, within the limit of $cell_limit"
 }
 
-# Parasitics of the base wires, for the slack of the changed paths
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
-slack_line "base"
-advance_slack "base, extracted"
-suppress_message STA 1648
-suppress_message STA 1650
 global_route -start_incremental
 
 # Connections that change, so that their nets are routed again
@@ -267,6 +284,95 @@ proc load_new_nets {} {
 load_new_nets
 advance_slack "patched, new wires loaded by length"
 
+# Move a cell to the middle of the given pins, where that is over 2 um away
+proc move_between {inst pins} {
+  if {[llength $pins] == 0} { return 0 }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) <= 2000} { return 0 }
+  $inst setLocation $x $y
+  return 1
+}
+
+# Move the new gates of each endpoint's worst advance path between the cells that they connect there
+# The patch places a gate at the middle of all its connections, so a gate on the path can sit far
+# from its path neighbours: in the second routed trial the last gate sat 49 um below both.
+proc place_on_path {} {
+  set moved 0
+  foreach path [find_timing_paths -to [advance_pins] -path_delay max -corner slow -group_path_count 8 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
+      if {[$db_pin isOutputSignal] && $previous ne "" && [lsearch -exact $::added_cells $inst] >= 0} {
+        set others [list $previous]
+        foreach iterm [[$db_pin getNet] getITerms] {
+          if {[$iterm getInst] ne $inst} { lappend others $iterm }
+        }
+        incr moved [move_between $inst $others]
+      }
+      if {[$db_pin isOutputSignal]} {
+        set previous $db_pin
+      }
+    }
+  }
+  return $moved
+}
+
+# Move each new gate to the middle of the loads of its output and the nearest pin of each input net
+# The patch places a gate by the middle of whole base nets, which can lie far from the pins that it uses.
+proc place_between_pins {} {
+  set moved 0
+  foreach inst $::added_cells {
+    if {[lsearch -exact $::new_flops [$inst getName]] >= 0} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set others {}
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load getInst] ne $inst} { lappend others $load }
+        }
+      } else {
+        lassign [$inst getLocation] here_x here_y
+        set nearest ""
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          lassign [$other getAvgXY] found x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $other $distance] }
+        }
+        if {$nearest ne ""} { set others [list [lindex $nearest 0]] }
+      }
+      lappend pins {*}$others
+    }
+    incr moved [move_between $inst $pins]
+  }
+  return $moved
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved [place_between_pins]
+  load_new_nets
+  advance_slack "pin placement $round, $moved gates moved"
+  if {$moved == 0} break
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved [place_on_path]
+  load_new_nets
+  advance_slack "path placement $round, $moved gates moved"
+  if {$moved == 0} break
+}
+
 # Upsize the patch's gates on the advance decision path
 # Each round takes the single size step that gains most, until the slack reaches sizing_target.
 # The target leaves room for the rerouted base nets, which the length loads leave out: in the first
@@ -314,6 +420,24 @@ for {set round 1} {$round <= 20} {incr round} {
   replace_cell [$inst getName] $master
 }
 advance_slack "patched and sized"
+
+# Upsize the patch's gates whose output slew at the slow corner is over the repair stages' limit
+# In the first routed trial an o21ai_0 drove a new flip-flop 90 um away, through ten antenna diodes,
+# at 1.35 ns.
+set slew_limit [expr {0.5 * (1.0 - $slew_margin / 100.0)}]
+foreach inst $added_cells {
+  if {[lsearch -exact $new_flops [$inst getName]] >= 0} continue
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set unsized [[$inst getMaster] getName]
+  foreach master [larger_masters $unsized] {
+    if {[get_property $output slew_max] <= $slew_limit} break
+    replace_cell [$inst getName] $master
+  }
+  if {[[$inst getMaster] getName] ne $unsized} {
+    stage [format "slew: %s from %s to %s, %.3f ns" [$inst getName] $unsized [[$inst getMaster] getName] [get_property $output slew_max]]
+  }
+}
+advance_slack "patched and sized for slew"
 
 # Free the fill around each new cell
 # Only fill within reach of a new cell goes, so that the rest of the fill stays as it was.
@@ -441,6 +565,20 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 stage "[dict size $chains] scan chains read"
 
+# Whether a cell is a buffer or delay cell that leads, through others, to the scan input of the named flip-flop
+proc buffers_to_scan_input {inst name} {
+  if {![regexp {__(clk)?(buf|dlygate\w*|dlybuf\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[$load getName] eq $name && [[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+    if {[buffers_to_scan_input $load $name]} { return 1 }
+  }
+  return 0
+}
+
 # Stitch each new flip-flop after the nearest flip-flop of a chain on its own leaf
 # On the same leaf the shift path has no clock skew to add to its hold time.
 foreach name $new_flops {
@@ -469,12 +607,14 @@ foreach name $new_flops {
   }
 
   # Move the next scan input, or the scan output buffer, from the previous flip-flop to the new one
+  # A link can pass a hold buffer or delay cell, which then follows the new flip-flop.
   set moved 0
   foreach iterm [$previous_q getITerms] {
     set load [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     set next_name [lindex $members [expr {$position + 1}]]
-    if {($pin eq "SCD" && [$load getName] eq $next_name) || ($next_name eq "" && [regexp {__buf_} [[$load getMaster] getName]] && [llength [[[$load findITerm X] getNet] getBTerms]])} {
+    if {($pin eq "SCD" && [$load getName] eq $next_name) || ($next_name ne "" && [buffers_to_scan_input $load $next_name])
+        || ($next_name eq "" && [regexp {__buf_} [[$load getMaster] getName]] && [llength [[[$load findITerm X] getNet] getBTerms]])} {
       attach $iterm $own_q
       incr moved
     }
@@ -504,6 +644,60 @@ check_cell_limit [count_changes [eco_report functional_eco_placed_cells.txt]]
 load_new_nets
 advance_slack "placed, new wires loaded by length"
 
+# Remove the fill beside the loads of the given nets, where their antenna diodes can go
+proc free_fill_near {net_names} {
+  set block [ord::get_db_block]
+  set reach [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
+  }
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__fill_} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area low_x low_y high_x high_y
+      if {[$box xMax] > $low_x && [$box xMin] < $high_x && [$box yMax] > $low_y && [$box yMin] < $high_y} {
+        odb::dbInst_destroy $inst
+        incr freed
+        break
+      }
+    }
+  }
+  return $freed
+}
+
+# Add antenna diodes to the given nets, with every other cell held in place
+# repair_antennas checks every net, and only the given nets have free sites beside their loads. With
+# the flow's margin of 30% it also finds base nets that passed without one, whose diodes then find
+# no site (DPL-0036 in the third routed trial), so it checks at the rule itself. It checks an
+# unrouted net on wires that it builds from the net's global route, and leaves those wires in place
+# once the rest of the design is routed: they are taken off again, so that the detailed router
+# routes the net.
+proc repair_antennas_of {net_names} {
+  global diode_cell
+  set block [ord::get_db_block]
+  set freed [free_fill_near $net_names]
+  set held [lock_placed {}]
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 0
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  set cleared 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  stage "$freed fill cells freed for diodes, $cleared global route wires taken off"
+}
+
 # Route the changed nets again
 set destroyed 0
 dict for {name flag} $touched {
@@ -517,19 +711,21 @@ dict for {name flag} $touched {
 }
 stage "[dict size $touched] nets changed, $destroyed of them lose their wires"
 global_route -end_incremental
+
+# Repair antennas on the global routes, so that one detailed route serves
+repair_antennas_of [dict keys $touched]
 detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
 
-# Rerouted nets can break the antenna rule again
+# Repair what the detailed routes still break, with another detailed route
 for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file [eco_report functional_eco_antennas_$round.txt]]
+  set report [eco_report functional_eco_antennas_$round.txt]
+  set antennas [check_antennas -report_file $report]
   stage "antenna check $round: $antennas nets break the rule"
   if {$antennas == 0} break
-
-  # The diodes need free sites, and only they may move
-  remove_fillers
-  set held [lock_placed {}]
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-  foreach inst $held { $inst setPlacementStatus PLACED }
+  set handle [open $report]
+  set violating [regsub -all {Net: } [join [regexp -all -inline -line {^Net: \S+} [read $handle]]] {}]
+  close $handle
+  repair_antennas_of $violating
   detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
 }
 if {$antennas > 0} { error "$antennas nets still break the antenna rule" }
