@@ -421,22 +421,105 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 advance_slack "patched and sized"
 
-# Upsize the patch's gates whose output slew at the slow corner is over the repair stages' limit
-# In the first routed trial an o21ai_0 drove a new flip-flop 90 um away, through ten antenna diodes,
-# at 1.35 ns.
+# Worst slew at the slow corner over a net's pins
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[catch {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]} pin] || $pin in {"" NULL}} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Give the new loads of a base net a buffer of their own beside the net's driver
+# The third routed trial left seven base nets over the slew limit with the patch's loads on them,
+# where the estimate, which has only the base net's old wires, read them under it. A net gets the
+# buffer when its slew is over the limit or its new loads lie over 20 um in all from its own pins.
+# A buffer goes only where the driver has a nanosecond to spare, since the new loads see its delay.
 set slew_limit [expr {0.5 * (1.0 - $slew_margin / 100.0)}]
-foreach inst $added_cells {
-  if {[lsearch -exact $new_flops [$inst getName]] >= 0} continue
-  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+set detour_limit 20.0
+set slew_buffer sky130_fd_sc_hd__buf_4
+set buffers 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $added_cells [$driver getInst]] >= 0} continue
+  set loads {}
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $added_cells [$iterm getInst]] < 0} {
+      lappend own $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set detour 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach other $own {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    set detour [expr {$detour + $nearest}]
+  }
+  set slew [net_slew $net]
+  if {$slew <= $slew_limit && $detour <= $detour_limit} continue
+  set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set slack [get_property $driver_pin slack_max]
+  if {$slack < 1.0} {
+    stage [format "slew: %s at %.3f ns and %.0f um from its own pins keeps its loads, with %.3f ns of slack" $name $slew $detour $slack]
+    continue
+  }
+  incr buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slew_buffer] functional_eco_buffer_$buffers]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block functional_eco_net_buffer_$buffers]
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm X] $buffered_net
+  foreach iterm $loads { attach $iterm $buffered_net }
+  lappend added_cells $buffer
+  load_new_nets
+  stage [format "slew: %s at %.3f ns, its %d new loads moved behind %s, now %.3f ns" $name $slew [llength $loads] \
+    [$buffer getName] [net_slew $net]]
+}
+
+# Upsize the patch's cells, new flip-flops too, whose output slew at the slow corner is over 0.3 ns
+# In the first routed trial an o21ai_0 drove a new flip-flop 90 um away, through ten antenna diodes,
+# at 1.35 ns. In the third the routed slews of new drivers came out up to 0.16 ns over this estimate,
+# so the limit lies below the repair stages' own.
+set new_slew_limit 0.3
+proc upsize_for_slew {} {
+  global added_cells new_slew_limit
+  set resized 0
+  foreach inst $added_cells {
+    set resized [expr {[upsize_cell_for_slew $inst] || $resized}]
+  }
+  return $resized
+}
+proc upsize_cell_for_slew {inst} {
+  global new_slew_limit
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+  }
+  if {[llength $outputs] == 0} { return 0 }
   set unsized [[$inst getMaster] getName]
   foreach master [larger_masters $unsized] {
-    if {[get_property $output slew_max] <= $slew_limit} break
+    if {[tcl::mathfunc::max {*}[lmap net $outputs { net_slew $net }]] <= $new_slew_limit} break
     replace_cell [$inst getName] $master
   }
-  if {[[$inst getMaster] getName] ne $unsized} {
-    stage [format "slew: %s from %s to %s, %.3f ns" [$inst getName] $unsized [[$inst getMaster] getName] [get_property $output slew_max]]
-  }
+  if {[[$inst getMaster] getName] eq $unsized} { return 0 }
+  stage [format "slew: %s from %s to %s, %.3f ns" [$inst getName] $unsized [[$inst getMaster] getName] \
+    [tcl::mathfunc::max {*}[lmap net $outputs { net_slew $net }]]]
+  return 1
 }
+upsize_for_slew
 advance_slack "patched and sized for slew"
 
 # Free the fill around each new cell
@@ -644,6 +727,15 @@ check_cell_limit [count_changes [eco_report functional_eco_placed_cells.txt]]
 load_new_nets
 advance_slack "placed, new wires loaded by length"
 
+# Upsize again for the scan links and the legal places, and legalize what grew
+if {[upsize_for_slew]} {
+  set held [lock_placed $added_cells]
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  load_new_nets
+  advance_slack "sized again for slew"
+}
+
 # Remove the fill beside the loads of the given nets, where their antenna diodes can go
 proc free_fill_near {net_names} {
   set block [ord::get_db_block]
@@ -658,18 +750,27 @@ proc free_fill_near {net_names} {
       lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
     }
   }
-  set freed 0
+  set rows {}
   foreach inst [$block getInsts] {
     if {![regexp {__fill_} [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area low_x low_y high_x high_y
-      if {[$box xMax] > $low_x && [$box xMin] < $high_x && [$box yMax] > $low_y && [$box yMin] < $high_y} {
+    dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
+  set freed 0
+  foreach area $boxes {
+    lassign $area low_x low_y high_x high_y
+    if {![dict exists $rows $low_y]} continue
+    set kept {}
+    foreach entry [dict get $rows $low_y] {
+      lassign $entry inst fill_low fill_high
+      if {$fill_high > $low_x && $fill_low < $high_x} {
         odb::dbInst_destroy $inst
         incr freed
-        break
+      } else {
+        lappend kept $entry
       }
     }
+    dict set rows $low_y $kept
   }
   return $freed
 }
