@@ -155,6 +155,33 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - 0 GCells
      - 0 router violations; DRC and LVS not run
      - designed tree, ``clk`` spread 0.328 ns estimated after the tree
+   * - ``eco-trial-2``
+     - 56e4abd, on release-6's final database
+     - functional ECO, routed and extracted
+     - -0.006 (func, advance decision)
+     - -0.010
+     - +0.076 (func)
+     - incremental
+     - 0 router violations, 0 antenna nets after two detailed routes
+     - 95 cells added, 12 removed; 4,469 s
+   * - ``eco-trial-3``
+     - 900ecb9, on release-6's final database
+     - functional ECO, routed and extracted
+     - +0.332 (func, advance decision)
+     - 0
+     - +0.076 (func), +0.149 on the touched registers (func, shift)
+     - incremental
+     - 0 router violations, 0 antenna nets, 87 new slew pins over 0.5 ns
+     - 85 cells added, 12 removed; 1,694 s
+   * - ``eco-trial-4``
+     - 1140a78, on release-6's final database
+     - functional ECO, routed and extracted
+     - +0.241 (func, advance decision)
+     - 0
+     - +0.076 (func), +0.150 on the touched registers (func, shift)
+     - incremental
+     - 0 router violations, 0 antenna nets, 26 new slew pins over 0.5 ns
+     - 108 cells added (23 buffers), 12 removed; 1,697 s
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout
@@ -191,3 +218,6 @@ Records
    release-5
    clock-2
    release-6
+   eco-trial-2
+   eco-trial-3
+   eco-trial-4
