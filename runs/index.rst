@@ -182,6 +182,15 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - incremental
      - 0 router violations, 0 antenna nets, 26 new slew pins over 0.5 ns
      - 108 cells added (23 buffers), 12 removed; 1,697 s
+   * - ``eco-trial-5``
+     - 1140a78 with uncommitted slew settings
+     - functional ECO, stopped at the second detailed route
+     - +0.458 estimated (advance decision)
+     - not timed
+     - not timed
+     - incremental
+     - 1 antenna net after the first detailed route
+     - 131 cells added (46 buffers), 12 removed
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout
@@ -221,3 +230,4 @@ Records
    eco-trial-2
    eco-trial-3
    eco-trial-4
+   eco-trial-5
