@@ -40,11 +40,34 @@ foreach net [$block getNets] {
 close $handle
 stage "wrote base.v and base_nets.txt"
 
+# Parasitics of the base wires, for the slack of the changed paths
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
+slack_line "base"
+advance_slack "base, extracted"
+suppress_message STA 1648
+suppress_message STA 1650
+
+# Write the latest arrival of each base net at the slow corner, by which the patch's logic is mapped again
+set handle [open $eco_dir/base_arrivals.txt w]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "SIGNAL" || $driver eq "NULL"} continue
+  if {[catch {sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]} pin] || $pin in {"" NULL}} continue
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {[string is double -strict $rise] && [string is double -strict $fall]} {
+    puts $handle [format "%s %.3f %.3f" [$net getName] $rise $fall]
+  }
+}
+close $handle
+stage "wrote base_arrivals.txt"
+
 # Compute the patch from the resynthesized netlist
 set liberty_files [list $lib_slow {*}$sram_libs]
 set patch_file $eco_dir/patch.txt
 set command [list python3 flow/eco_patch.py --base $eco_dir/base.v --new $new_netlist --liberty {*}$liberty_files \
-  --nets $eco_dir/base_nets.txt --out $patch_file --inserted "scan_out*"]
+  --nets $eco_dir/base_nets.txt --out $patch_file --inserted "scan_out*" \
+  --arrivals $eco_dir/base_arrivals.txt --dont-use {*}$dont_use --work $eco_dir]
 if {[catch {exec {*}$command 2>@1} output]} {
   puts $output
   error "the patch could not be computed"
@@ -108,12 +131,6 @@ proc check_cell_limit {changes} {
   stage "$count cells added or moved, within the limit of $cell_limit"
 }
 
-# Parasitics of the base wires, for the slack of the changed paths
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
-slack_line "base"
-advance_slack "base, extracted"
-suppress_message STA 1648
-suppress_message STA 1650
 global_route -start_incremental
 
 # Connections that change, so that their nets are routed again
@@ -239,14 +256,128 @@ while {[llength $pending]} {
 }
 stage "[llength $swept] dead cells swept"
 
-# Estimate the new wires from placement, and take the base wires from their extraction
-estimate_parasitics -placement
+# Take the base wires from their extraction, and give each new net a wire load from its pin box
+# A net that the extraction lacks keeps only its pin loads after read_spef, which put the advance
+# decision 0.9 ns ahead of its routed slack in the first trial. On that trial's routed ECO the
+# kit's maximum rules gave the new nets 0.20 fF for each um of their pin box's half perimeter
+# (0.155 to 0.305 over 75 nets).
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
-advance_slack "patched, new wires estimated"
+set new_wire_cap 0.20e-3
+proc load_new_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match functional_eco_net_* [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set_load [expr {$length * $::new_wire_cap}] [get_nets -quiet [$net getName]]
+    incr count
+  }
+  stage "$count new nets loaded with [expr {$::new_wire_cap * 1e3}] fF per um of their pin box"
+}
+load_new_nets
+advance_slack "patched, new wires loaded by length"
+
+# Move a cell to the middle of the given pins, where that is over 2 um away
+proc move_between {inst pins} {
+  if {[llength $pins] == 0} { return 0 }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+  set y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($x - $old_x) + abs($y - $old_y) <= 2000} { return 0 }
+  $inst setLocation $x $y
+  return 1
+}
+
+# Move the new gates of each endpoint's worst advance path between the cells that they connect there
+# The patch places a gate at the middle of all its connections, so a gate on the path can sit far
+# from its path neighbours: in the second routed trial the last gate sat 49 um below both.
+proc place_on_path {} {
+  set moved 0
+  foreach path [find_timing_paths -to [advance_pins] -path_delay max -corner slow -group_path_count 8 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+      if {$db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
+      if {[$db_pin isOutputSignal] && $previous ne "" && [lsearch -exact $::added_cells $inst] >= 0} {
+        set others [list $previous]
+        foreach iterm [[$db_pin getNet] getITerms] {
+          if {[$iterm getInst] ne $inst} { lappend others $iterm }
+        }
+        incr moved [move_between $inst $others]
+      }
+      if {[$db_pin isOutputSignal]} {
+        set previous $db_pin
+      }
+    }
+  }
+  return $moved
+}
+
+# Move each new gate to the middle of the loads of its output and the nearest pin of each input net
+# The patch places a gate by the middle of whole base nets, which can lie far from the pins that it uses.
+proc place_between_pins {} {
+  set moved 0
+  foreach inst $::added_cells {
+    if {[lsearch -exact $::new_flops [$inst getName]] >= 0} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set others {}
+      if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load getInst] ne $inst} { lappend others $load }
+        }
+      } else {
+        lassign [$inst getLocation] here_x here_y
+        set nearest ""
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          lassign [$other getAvgXY] found x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $other $distance] }
+        }
+        if {$nearest ne ""} { set others [list [lindex $nearest 0]] }
+      }
+      lappend pins {*}$others
+    }
+    incr moved [move_between $inst $pins]
+  }
+  return $moved
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved [place_between_pins]
+  load_new_nets
+  advance_slack "pin placement $round, $moved gates moved"
+  if {$moved == 0} break
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved [place_on_path]
+  load_new_nets
+  advance_slack "path placement $round, $moved gates moved"
+  if {$moved == 0} break
+}
 
 # Upsize the patch's gates on the advance decision path
 # Each round takes the single size step that gains most, until the slack reaches sizing_target.
-set sizing_target 0.3
+# The target leaves room for the rerouted base nets, which the length loads leave out: in the first
+# trial they took another 0.27 ns from the routed slack.
+set sizing_target 0.5
 proc advance_path_cells {} {
   set path [find_timing_paths -to [advance_pins] -path_delay max -corner slow]
   set cells {}
@@ -290,6 +421,107 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 advance_slack "patched and sized"
 
+# Worst slew at the slow corner over a net's pins
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[catch {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]} pin] || $pin in {"" NULL}} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+# Give the new loads of a base net a buffer of their own beside the net's driver
+# The third routed trial left seven base nets over the slew limit with the patch's loads on them,
+# where the estimate, which has only the base net's old wires, read them under it. A net gets the
+# buffer when its slew is over the limit or its new loads lie over 20 um in all from its own pins.
+# A buffer goes only where the driver has a nanosecond to spare, since the new loads see its delay.
+set slew_limit [expr {0.5 * (1.0 - $slew_margin / 100.0)}]
+set detour_limit 20.0
+set slew_buffer sky130_fd_sc_hd__buf_4
+set buffers 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $added_cells [$driver getInst]] >= 0} continue
+  set loads {}
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $added_cells [$iterm getInst]] < 0} {
+      lappend own $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set detour 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach other $own {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    set detour [expr {$detour + $nearest}]
+  }
+  set slew [net_slew $net]
+  if {$slew <= $slew_limit && $detour <= $detour_limit} continue
+  set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set slack [get_property $driver_pin slack_max]
+  if {$slack < 1.0} {
+    stage [format "slew: %s at %.3f ns and %.0f um from its own pins keeps its loads, with %.3f ns of slack" $name $slew $detour $slack]
+    continue
+  }
+  incr buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $slew_buffer] functional_eco_buffer_$buffers]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block functional_eco_net_buffer_$buffers]
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm X] $buffered_net
+  foreach iterm $loads { attach $iterm $buffered_net }
+  lappend added_cells $buffer
+  load_new_nets
+  stage [format "slew: %s at %.3f ns, its %d new loads moved behind %s, now %.3f ns" $name $slew [llength $loads] \
+    [$buffer getName] [net_slew $net]]
+}
+
+# Upsize the patch's cells, new flip-flops too, whose output slew at the slow corner is over 0.3 ns
+# In the first routed trial an o21ai_0 drove a new flip-flop 90 um away, through ten antenna diodes,
+# at 1.35 ns. In the third the routed slews of new drivers came out up to 0.16 ns over this estimate,
+# so the limit lies below the repair stages' own.
+set new_slew_limit 0.3
+proc upsize_for_slew {} {
+  global added_cells new_slew_limit
+  set resized 0
+  foreach inst $added_cells {
+    set resized [expr {[upsize_cell_for_slew $inst] || $resized}]
+  }
+  return $resized
+}
+proc upsize_cell_for_slew {inst} {
+  global new_slew_limit
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
+  }
+  if {[llength $outputs] == 0} { return 0 }
+  set unsized [[$inst getMaster] getName]
+  foreach master [larger_masters $unsized] {
+    if {[tcl::mathfunc::max {*}[lmap net $outputs { net_slew $net }]] <= $new_slew_limit} break
+    replace_cell [$inst getName] $master
+  }
+  if {[[$inst getMaster] getName] eq $unsized} { return 0 }
+  stage [format "slew: %s from %s to %s, %.3f ns" [$inst getName] $unsized [[$inst getMaster] getName] \
+    [tcl::mathfunc::max {*}[lmap net $outputs { net_slew $net }]]]
+  return 1
+}
+upsize_for_slew
+advance_slack "patched and sized for slew"
+
 # Free the fill around each new cell
 # Only fill within reach of a new cell goes, so that the rest of the fill stays as it was.
 # A flip-flop needs a gap of some 20 um, which a dense region may not have within a few sites.
@@ -319,13 +551,19 @@ foreach inst [$block getInsts] {
 }
 stage "$freed fill cells removed next to the new cells"
 
-# Legalize the new cells alone
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added_cells $inst] >= 0} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
+# Lock every placed cell but those given, for a placer run that may move only those
+proc lock_placed {free} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $free $inst] >= 0} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  return $held
 }
+
+# Legalize the new cells alone
+set held [lock_placed $added_cells]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
@@ -410,6 +648,20 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 stage "[dict size $chains] scan chains read"
 
+# Whether a cell is a buffer or delay cell that leads, through others, to the scan input of the named flip-flop
+proc buffers_to_scan_input {inst name} {
+  if {![regexp {__(clk)?(buf|dlygate\w*|dlybuf\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[$load getName] eq $name && [[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+    if {[buffers_to_scan_input $load $name]} { return 1 }
+  }
+  return 0
+}
+
 # Stitch each new flip-flop after the nearest flip-flop of a chain on its own leaf
 # On the same leaf the shift path has no clock skew to add to its hold time.
 foreach name $new_flops {
@@ -438,12 +690,14 @@ foreach name $new_flops {
   }
 
   # Move the next scan input, or the scan output buffer, from the previous flip-flop to the new one
+  # A link can pass a hold buffer or delay cell, which then follows the new flip-flop.
   set moved 0
   foreach iterm [$previous_q getITerms] {
     set load [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     set next_name [lindex $members [expr {$position + 1}]]
-    if {($pin eq "SCD" && [$load getName] eq $next_name) || ($next_name eq "" && [regexp {__buf_} [[$load getMaster] getName]] && [llength [[[$load findITerm X] getNet] getBTerms]])} {
+    if {($pin eq "SCD" && [$load getName] eq $next_name) || ($next_name ne "" && [buffers_to_scan_input $load $next_name])
+        || ($next_name eq "" && [regexp {__buf_} [[$load getMaster] getName]] && [llength [[[$load findITerm X] getNet] getBTerms]])} {
       attach $iterm $own_q
       incr moved
     }
@@ -470,7 +724,80 @@ stage "chain list written to $eco_dir/scan_chains.txt"
 global_connect
 check_cell_limit [count_changes [eco_report functional_eco_placed_cells.txt]]
 
-advance_slack "placed, new wires estimated"
+load_new_nets
+advance_slack "placed, new wires loaded by length"
+
+# Upsize again for the scan links and the legal places, and legalize what grew
+if {[upsize_for_slew]} {
+  set held [lock_placed $added_cells]
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  load_new_nets
+  advance_slack "sized again for slew"
+}
+
+# Remove the fill beside the loads of the given nets, where their antenna diodes can go
+proc free_fill_near {net_names} {
+  set block [ord::get_db_block]
+  set reach [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
+  }
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![regexp {__fill_} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+  }
+  set freed 0
+  foreach area $boxes {
+    lassign $area low_x low_y high_x high_y
+    if {![dict exists $rows $low_y]} continue
+    set kept {}
+    foreach entry [dict get $rows $low_y] {
+      lassign $entry inst fill_low fill_high
+      if {$fill_high > $low_x && $fill_low < $high_x} {
+        odb::dbInst_destroy $inst
+        incr freed
+      } else {
+        lappend kept $entry
+      }
+    }
+    dict set rows $low_y $kept
+  }
+  return $freed
+}
+
+# Add antenna diodes to the given nets, with every other cell held in place
+# repair_antennas checks every net, and only the given nets have free sites beside their loads. With
+# the flow's margin of 30% it also finds base nets that passed without one, whose diodes then find
+# no site (DPL-0036 in the third routed trial), so it checks at the rule itself. It checks an
+# unrouted net on wires that it builds from the net's global route, and leaves those wires in place
+# once the rest of the design is routed: they are taken off again, so that the detailed router
+# routes the net.
+proc repair_antennas_of {net_names} {
+  global diode_cell
+  set block [ord::get_db_block]
+  set freed [free_fill_near $net_names]
+  set held [lock_placed {}]
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 0
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  set cleared 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  stage "$freed fill cells freed for diodes, $cleared global route wires taken off"
+}
 
 # Route the changed nets again
 set destroyed 0
@@ -485,14 +812,21 @@ dict for {name flag} $touched {
 }
 stage "[dict size $touched] nets changed, $destroyed of them lose their wires"
 global_route -end_incremental
+
+# Repair antennas on the global routes, so that one detailed route serves
+repair_antennas_of [dict keys $touched]
 detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
 
-# Rerouted nets can break the antenna rule again
+# Repair what the detailed routes still break, with another detailed route
 for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file [eco_report functional_eco_antennas_$round.txt]]
+  set report [eco_report functional_eco_antennas_$round.txt]
+  set antennas [check_antennas -report_file $report]
   stage "antenna check $round: $antennas nets break the rule"
   if {$antennas == 0} break
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+  set handle [open $report]
+  set violating [regsub -all {Net: } [join [regexp -all -inline -line {^Net: \S+} [read $handle]]] {}]
+  close $handle
+  repair_antennas_of $violating
   detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
 }
 if {$antennas > 0} { error "$antennas nets still break the antenna rule" }
