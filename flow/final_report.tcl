@@ -21,6 +21,16 @@ say [format "%s %s: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f)" $mode
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > [report_file final_${corner}_${mode}_setup.txt]
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end > [report_file final_${corner}_${mode}_hold.txt]
 
+# Five worst paths of each check, with start, end and slack
+foreach {check path_delay} {setup max hold min} {
+  set rank 0
+  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+    if {[incr rank] > 5} break
+    say [format "%s %d: %.3f ns from %s to %s" $check $rank [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+
 # Worst data slew and capacitance
 report_check_types -max_slew -max_capacitance > [report_file final_${corner}_${mode}_electrical.txt]
 say "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
