@@ -149,9 +149,9 @@ below the table give the tool's own lines, the diagnosis and what followed.
    * - ``release-6``
      - e50a2bc, empty build folder
      - timing ECO on the routed database; sign-off not run (netlist naming fault)
-     - +0.545 (flow mode, kit's max rules)
+     - +0.545 (flow mode, kit's max rules, read with clashing net names, see ``clock-3``)
      - 0
-     - +0.051 (flow mode, kit's min rules, after the ECO)
+     - +0.051 (flow mode, kit's min rules, after the ECO, read with clashing net names)
      - 0 GCells
      - 0 router violations; DRC and LVS not run
      - designed tree, ``clk`` spread 0.328 ns estimated after the tree
@@ -191,6 +191,24 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - incremental
      - 1 antenna net after the first detailed route
      - 131 cells added (46 buffers), 12 removed
+   * - ``clock-3``
+     - 784641d tree stage on release-7's detailed placement, 3 threads
+     - extracted routed database, no timing ECO
+     - +0.635
+     - 0
+     - +0.039
+     - 0 GCells
+     - 0 router violations; sign-off not run
+     - tree balanced on global routes: ``clk`` spread 0.400 ns extracted against 0.667 ns
+   * - ``release-7``
+     - 87eec5a (first pass), 6951ab9 and 8562da2 (ECO and report)
+     - whole sign-off
+     - +0.682 (sign-off, first pass)
+     - 0
+     - +0.054 (sign-off, first pass)
+     - 0 GCells
+     - DRC, LVS, antennas clean; first pass SIGNOFF FAIL on one slew pin (0.5154 ns) and a stale pending row
+     - ``clk`` spread 0.667 ns, port registers 0.395 ns, clock pins 114.7 ps at tt
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout
@@ -231,3 +249,5 @@ Records
    eco-trial-3
    eco-trial-4
    eco-trial-5
+   clock-3
+   release-7

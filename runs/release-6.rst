@@ -101,3 +101,9 @@ not for a signed-off database.
 Slew at the ECO stayed over its 0.45 ns bar on 13 drivers that are already
 the largest of their kind. Their pins are left to sign-off's reading and to
 repeaters at repair, which the next run has to show.
+
+Later finding (run ``clock-3``): the SPEF reader dropped the wires' nodes of
+the 1,651 nets that share their buffer's name. The mean insertion of
+4.13 ns, the port register at -0.775 ns and the routed hold of -0.093 ns
+above come from that reading. With the nets named apart the same layout
+reads 5.550 ns, -0.395 ns and +0.054 ns (run ``release-7``).
