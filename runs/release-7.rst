@@ -114,3 +114,111 @@ Second pass, commit 8562da2
 ``make signoff_base SIGNOFF_FLAGS=--record`` ran the ECO again from the
 same routed database, then the GDS, the views, the final report and the
 whole sign-off.
+
+Its ``make final_report`` read, from each corner's extraction:
+
+.. list-table:: Second pass, ``final_report.txt``
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup (ns)
+     - Hold (ns)
+     - Slew misses
+     - Worst clock pin
+     - ``clk`` spread
+     - Port registers
+   * - ss_100C_1v60 func
+     - +0.683
+     - +0.247
+     - 0
+     - 0.199 ns
+     - 0.665 ns
+     - -0.393 ns
+   * - ss_100C_1v60 shift
+     - +10.087
+     - +0.247
+     - 0
+     - 0.199 ns
+     - 0.665 ns
+     - -0.393 ns
+   * - tt_025C_1v80 func
+     - +3.019
+     - +0.142
+     - 0
+     - 0.115 ns
+     - 0.378 ns
+     - -0.220 ns
+   * - ff_n40C_1v95 func and shift
+     - +3.794
+     - +0.055
+     - 0
+     - 0.080 ns
+     - 0.260 ns
+     - -0.152 ns
+
+.. list-table:: Five worst setup paths, func, ss_100C_1v60
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Start
+     - End
+     - What limits it
+   * - +0.683
+     - ``out_credit``
+     - ``u_sequencer.gen_bank[1].bank_start_allowed``
+     - The encoder's port budget on ``out_credit``, then the credit count
+       and the advance decision in one cycle
+   * - +0.684
+     - ``out_credit``
+     - ``u_sequencer.gen_bank[0].bank_start_allowed``
+     - As above
+   * - +0.700
+     - ``view_first``
+     - ``u_loader.fill_free``
+     - The decoder's port budget on ``view_first``, then the loader's
+       fill decision
+   * - +0.731
+     - ``out_credit``
+     - ``u_sequencer.gen_bank[2].bank_start_allowed``
+     - As the first
+   * - +0.731
+     - ``out_credit``
+     - ``u_sequencer.gen_bank[3].bank_start_allowed``
+     - As the first
+
+.. list-table:: Five worst hold paths, func, ff_n40C_1v95
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Start
+     - End
+     - What limits it
+   * - +0.055
+     - ``gen_lane[4].u_lane.top_level[0]``
+     - ``u_gather.bottom_taps[23]`` (scan data pin)
+     - A scan link between units, whose capture register's leaf arrives
+       later than the launch's
+   * - +0.076
+     - ``u_gather.read_fraction_x[3]``
+     - ``u_sequencer.third_geometry[45]`` (scan data pin)
+     - As above
+   * - +0.088
+     - ``gen_lane[6].u_lane.square_level[2]``
+     - ``gen_lane[6].u_lane.sum[2]``
+     - A short adder path inside a lane, across two leaves
+   * - +0.090
+     - ``u_depth.new_sample[8]``
+     - ``u_depth.new_sample[10]`` (scan data pin)
+     - A scan link
+   * - +0.091
+     - ``gen_lane[8].u_lane.level_square[21]``
+     - ``gen_lane[8].u_lane.square_sum[21]``
+     - As the third
+
+Shift has the same hold paths at ff_n40C_1v95 (+0.055 ns). Setup in func
+is +0.683 ns against +1.292 ns with the ideal clocks of detailed placement.
+On the worst path the input delay of 4.8 ns counts from a register near the
+mean arrival (5.828 ns), the capture register's leaf arrives at 5.103 ns,
+0.72 ns earlier, and ``out_credit`` crosses six buffers (2.4 ns) on its way
+from the pin to the sequencer. A tree with a smaller spread (run
+``clock-3``) gives that margin back.
