@@ -164,3 +164,9 @@ The trial ran at 3 threads, and its routes differ from what ``make`` at 8
 threads gives, so its figures stand for the method, not for a release.
 The six slew misses are for the timing ECO's repeaters, which the trial
 did not run.
+
+.. figure:: clock-3-tree.png
+   :width: 100%
+
+   Trial g1's tree in its ``cts.odb`` by level (``make tree_picture``
+   with ``BUILD`` set to the trial's folder). Delay cells are orange.
