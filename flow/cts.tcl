@@ -238,8 +238,17 @@ detailed_placement
 global_connect
 check_supply_pins
 
+# Route globally, so that the balancing reads each clock net on its own layers and detours
+# Estimates from placement put every clock wire on met3. In run release-6 they read the long trunk
+# nets up to twice as heavy as the slow corner's extraction, and the registers balanced to 0.327 ns
+# on them spread over 0.670 ns once extracted. On the same database the global routes' parasitics
+# followed the extraction to within 0.052 ns (one standard deviation) per register, against 0.080.
+stage "global routing for the balancing"
+routing_resources
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+
 # Propagated clocks, with port budgets against the real arrivals
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 
@@ -312,6 +321,7 @@ proc balance_round {clock level round} {
       }
     }
     if {$chosen eq ""} continue
+    if {!$inserted} { global_route -start_incremental }
     set input [clock_input $driver]
     lassign [$driver getLocation] x y
     set net [new_buffer ${clock}_balance_${round}_[incr inserted] [[ord::get_db] findMaster $chosen] [$input getNet] $x $y]
@@ -320,7 +330,12 @@ proc balance_round {clock level round} {
     lappend balance_last $driver $chosen $time
   }
   stage [format "%s balance round %d at the %s: leaf arrivals %.3f to %.3f ns, %d delay cells" $clock $round $level $earliest $latest $inserted]
-  if {$inserted} { estimate_parasitics -placement }
+  if {$inserted} {
+    set_placement_padding -masters $::tie_cell -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
   return $inserted
 }
 foreach clock {clk ring_clk} {
@@ -337,10 +352,7 @@ foreach clock {clk ring_clk} {
   }
   stage "$clock delay cells: [join [lmap {name delay} $balance_delays { format "%s %.3f ns" [string map {sky130_fd_sc_hd__ {}} $name] $delay }] {, }]"
 }
-set_placement_padding -masters $tie_cell -left 1 -right 1
-detailed_placement
 global_connect
-estimate_parasitics -placement
 
 # Clock report
 proc clock_summary {label} {
@@ -424,6 +436,7 @@ proc clock_summary {label} {
   report_clock_latency -digits 3 > [report_file cts_latency_$label.txt]
 }
 clock_summary tree
+estimate_parasitics -placement
 stage [format "after the tree: setup slow %.3f ns (total %.3f), hold fast %.3f ns, hold slow %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
   [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]

@@ -8,16 +8,9 @@ apply_dont_use
 set_parasitics
 set block [ord::get_db_block]
 
-# Routing resources
-# Signals stay on met1 to met4, which leaves met5 to the grid. Lower layers lose more of their
-# capacity, which keeps pin access clear around the cells and speeds up detailed routing.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.05
-
 # Route
 stage "global routing"
+routing_resources
 global_route -congestion_iterations 100 -congestion_report_file [report_file global_route_congestion.rpt] -verbose
 stage "global routing finished without overflow"
 

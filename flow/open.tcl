@@ -101,6 +101,15 @@ proc set_parasitics {} {
   set_routing_layers -signal $layers -clock $layers
 }
 
+# Routing resources for global routing
+# Signals stay on met1 to met4, which leaves met5 to the grid. Lower layers lose more of their
+# capacity, which keeps pin access clear around the cells and speeds up detailed routing.
+proc routing_resources {} {
+  foreach {layer adjustment} {met1 0.45 met2 0.2 met3 0.1 met4 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # Keep cells that no stage may use
 proc apply_dont_use {} {
   global dont_use
