@@ -566,12 +566,17 @@ in the levels below, and no later stage changes it.
      - clkdlybuf4s50_1, clkdlybuf4s25_1, clkdlybuf4s15_1, clkbuf_1
      - Delay cells ahead of bottom buffers, then ahead of leaf drivers,
        until every leaf driver's latest register is within 0.12 ns of the
-       latest leaf of the bare tree at ss_100C_1v60
+       latest leaf of the bare tree at ss_100C_1v60, with each clock net's
+       wires read from the design's global routes
 
 Gated and free-running registers therefore see the same levels, and the
 SRAM clock pins are timed with their read and write registers. The leaf
 sizes come from the clock-pin slew limit, 150 ps at tt_025C_1v80, which
 the stage holds at about 0.17 ns at ss_100C_1v60 with estimated wires.
+The balance reads global routes rather than estimates from placement,
+because a single wire RC for every clock net read the long trunk nets up
+to twice as heavy as the extraction, and the registers balanced on it
+spread over 0.667 ns once extracted (run ``clock-3``).
 Clock nets are routed on met1 to met4 at the default width, like signals,
 because met5 carries the grid, and the 500 um repeater spacing keeps the
 wire share of a branch's delay small. A non-default rule was not used.
