@@ -202,13 +202,13 @@ below the table give the tool's own lines, the diagnosis and what followed.
      - tree balanced on global routes: ``clk`` spread 0.400 ns extracted against 0.667 ns
    * - ``release-7``
      - 87eec5a (first pass), 6951ab9 and 8562da2 (ECO and report)
-     - whole sign-off
-     - +0.682 (sign-off, first pass)
+     - whole sign-off, SIGNOFF PASS (second pass)
+     - +0.683 (sign-off)
      - 0
-     - +0.054 (sign-off, first pass)
+     - +0.055 (sign-off)
      - 0 GCells
      - DRC, LVS, antennas clean; first pass SIGNOFF FAIL on one slew pin (0.5154 ns) and a stale pending row
-     - ``clk`` spread 0.667 ns, port registers 0.395 ns, clock pins 114.7 ps at tt
+     - ``clk`` spread 0.665 ns, port registers 0.393 ns, clock pins 114.7 ps at tt
    * - ``ci-1``
      - af42942
      - scan chains, clean checkout

@@ -222,3 +222,28 @@ mean arrival (5.828 ns), the capture register's leaf arrives at 5.103 ns,
 0.72 ns earlier, and ``out_credit`` crosses six buffers (2.4 ns) on its way
 from the pin to the sequencer. A tree with a smaller spread (run
 ``clock-3``) gives that margin back.
+
+The sign-off command read::
+
+    PASS  electrical   19 of 19 items passed, 781 s
+    PASS  slack        48 of 48 items passed, 782 s
+    PASS  clocks       16 of 16 items passed, 1004 s
+    PASS  lvs          11 of 11 items passed, 2330 s
+    PASS  drc          3 of 3 items passed, 3923 s
+    figures: bench_lane_cycles=144 synth_cells=65758 die_area_um2=7.1285e+06 core_area_um2=7.0147e+06 cell_area_um2=5.6954e+05 wire_length_um=2.7492e+06 power_mw=135.63 period_ns=12 setup_slack_ns=0.68342 hold_slack_ns=0.054
+    SIGNOFF PASS lfr_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the project's own checks after it: the four-state reset check and the
+ready edge test (``XCHECK PASS``), the scan shift simulation through all
+nine chains of ``final.odb`` (``[scan_shift] PASS``, 4,129 flip-flops) and
+the floorplan check (``all PASS``). ``SIGNOFF_FLAGS=--record`` wrote the
+figures to ``runs/signoff.csv``.
+
+The sign-off figures beside the flow's: setup +0.683 ns (both), hold
++0.055 ns (sign-off 0.05454), port registers 0.393 ns (both), ``clk``
+spread 0.665 ns (both), clock pins 114.7 ps at tt (flow 0.115 ns).
+
+The stages before repair came from the build of run ``release-6``, whose
+folder was empty at its start and whose inputs to those stages have not
+changed since. A ``make signoff`` from a clean checkout is still to be
+run.
