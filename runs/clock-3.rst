@@ -170,3 +170,18 @@ did not run.
 
    Trial g1's tree in its ``cts.odb`` by level (``make tree_picture``
    with ``BUILD`` set to the trial's folder). Delay cells are orange.
+
+Trial g1 then ran the timing ECO of commit 6951ab9 (4 threads: 15 slew
+repeaters, hold +0.070 ns at ff_n40C_1v95 in the flow's reading) and the
+sign-off command with ``-D build`` on its folder. Every check that ended
+passed but one::
+
+    FAIL  electrical   17 of 19 items passed, 589 s
+            fail slew/func/ss_100C_1v60: 1 pins over; worst ring_clk_tree_0_0/A 0.5841 ns (at most 0.5)
+
+The input of the ring clock's first trunk buffer reads 0.584 ns, against
+0.48 ns in ``release-7``. It is a clock net, which the timing ECO leaves
+alone, and the tree stage's 500 um repeater rule did not split it. DRC was
+stopped unfinished at the end of the session. The ring trunk needs a
+repeater, or a shorter first edge, before this tree stage can be signed
+off.
