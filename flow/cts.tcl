@@ -162,13 +162,72 @@ detailed_placement
 # buffer to the centre of the bottom groups, and each level splits the groups in two by count,
 # along the longer side of their box, with a buffer at each half's centre. A half that holds a
 # single group keeps a buffer at its centre on every level below, so that every leaf driver sits
-# the same number of levels below the root. An edge longer than wire_limit gets repeaters, and
+# the same number of levels below the root. An edge longer than wire_limit, along the path that
+# edge_path gives it, gets repeaters on that path, and
 # the balancing step below makes up for them.
 # Splitting the leaf drivers themselves top down left groups of a few drivers spread over up to
 # 1.2 mm at the deepest levels, whose repeaters made 14 stages.
 set bottom_fanout 8
 set bottom_diameter 200.0
 set wire_limit 500.0
+
+# The path of an edge's wire, kept off the macros
+# Candidates are the straight line, the two L-shaped paths (vertical leg first, horizontal leg
+# first) and, for each channel between banks, the path that runs up or down that channel. The path
+# with the least wire over macros or the hard keep-out (sampled every 10 um) wins, then the shortest.
+# The channels carry soft blockages, which keep the placer's logic out, but are the clock's way
+# through the bank rows. The edge's length, and so its repeaters, follow that path. In trial g1 the
+# ring clock's first repeater, put on the straight line, fell inside the south bank row and was moved
+# out below it, which left a 1,160 um detour on met1 and met2 through a channel to the next buffer,
+# whose input read 0.584 ns at the slow corner in sign-off.
+proc on_macro {x y} {
+  obstacles
+  foreach box $::hard_obstacles {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+proc path_length {path} {
+  set length 0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+# The point at a distance along a path of corner points, each leg counted by its Manhattan length
+proc point_along {path along} {
+  set walked 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$walked + $leg >= $along && $leg > 0} {
+      set share [expr {($along - $walked) / $leg}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+    }
+    set walked [expr {$walked + $leg}]
+  }
+  lrange $path end-1 end
+}
+proc edge_path {x y child_x child_y} {
+  obstacles
+  set step [expr {10.0 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set paths [list [list $x $y $child_x $child_y] [list $x $y $x $child_y $child_x $child_y] [list $x $y $child_x $y $child_x $child_y]]
+  foreach channel $::channels { lappend paths [list $x $y $channel $y $channel $child_y $child_x $child_y] }
+  set best {}
+  foreach path $paths {
+    set length [path_length $path]
+    set over 0
+    for {set along 0.0} {$along <= $length} {set along [expr {$along + $step}]} {
+      incr over [on_macro {*}[point_along $path $along]]
+    }
+    if {$best eq "" || $over < [lindex $best 0] || ($over == [lindex $best 0] && $length < [lindex $best 1])} {
+      set best [list $over $length $path]
+    }
+  }
+  lindex $best 2
+}
+
 proc tree_levels {root_net root_x root_y drivers prefix} {
   global tree_master bottom_fanout bottom_diameter wire_limit
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -197,13 +256,15 @@ proc tree_levels {root_net root_x root_y drivers prefix} {
     set index 0
     foreach edge $edges {
       lassign $edge net x y part child_x child_y
-      set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+      lassign [open_point $child_x $child_y] child_x child_y
+      set path [edge_path $x $y $child_x $child_y]
+      set length [path_length $path]
       set longest [expr {max($longest, $length)}]
       set repeats [expr {max(0, int(ceil($length / ($wire_limit * $dbu))) - 1)}]
       incr repeaters $repeats
       for {set repeat 1} {$repeat <= $repeats} {incr repeat} {
         set net [new_buffer ${prefix}_${depth}_${index}_repeat_$repeat $tree_master $net \
-          [expr {$x + ($child_x - $x) * $repeat / ($repeats + 1)}] [expr {$y + ($child_y - $y) * $repeat / ($repeats + 1)}]]
+          {*}[point_along $path [expr {$length * double($repeat) / ($repeats + 1)}]]]
       }
       set net [new_buffer ${prefix}_${depth}_$index $tree_master $net $child_x $child_y]
       lappend nodes [list $net $child_x $child_y [expr {[llength $part] > 1 ? [bisect $part] : [list $part]}]]

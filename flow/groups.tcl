@@ -48,15 +48,34 @@ proc bisect {sinks} {
   list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
 }
 
+# Boxes of the macros and every blockage, read once
+# It also keeps the macros with the hard blockages alone (::hard_obstacles), and the x centres of the
+# soft blockages (::channels), which lie in the channels between bank columns.
+proc obstacles {} {
+  if {![info exists ::obstacles]} {
+    set block [ord::get_db_block]
+    set ::obstacles [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    set ::hard_obstacles $::obstacles
+    set ::channels {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      lappend ::obstacles $box
+      if {[$blockage isSoft]} {
+        lappend ::channels [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        lappend ::hard_obstacles $box
+      }
+    }
+    set ::channels [lsort -integer -unique $::channels]
+  }
+  return $::obstacles
+}
+
 # Move a point out of any macro and the keep-out, to the nearest edge
 proc open_point {x y} {
   set block [ord::get_db_block]
   set gap [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-  if {![info exists ::obstacles]} {
-    set ::obstacles [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
-    foreach blockage [$block getBlockages] { lappend ::obstacles [$blockage getBBox] }
-  }
-  foreach box $::obstacles {
+  foreach box [obstacles] {
     if {$x <= [$box xMin] - $gap || $x >= [$box xMax] + $gap || $y <= [$box yMin] - $gap || $y >= [$box yMax] + $gap} continue
     set moves [list [list [expr {[$box xMin] - $gap}] $y] [list [expr {[$box xMax] + $gap}] $y] [list $x [expr {[$box yMin] - $gap}]] [list $x [expr {[$box yMax] + $gap}]]]
     set distances [lmap move $moves { expr {abs([lindex $move 0] - $x) + abs([lindex $move 1] - $y)} }]
