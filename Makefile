@@ -243,12 +243,11 @@ final_report: $(BUILD)/reports/final_report.txt
 # Whole sign-off of both revisions, the base first, each followed by the project's own checks
 # SIGNOFF_FLAGS can add --record, which renews the rows of each configuration's name in runs/signoff.csv.
 # Each revision is built and judged even when the other failed, and the target fails if either did.
+# With -j2 the ECO revision's sources and synthesis run beside the base's stages, and its ECO stage
+# beside the base's views and sign-off; -k carries on with one revision when the other fails.
 signoff:
-	@failed=""; \
-	  $(MAKE) signoff_base || failed="$$failed base"; \
-	  $(MAKE) signoff_eco || failed="$$failed eco"; \
-	  if [ -n "$$failed" ]; then echo "[make] signoff failed:$$failed"; exit 1; fi; \
-	  echo "[make] signoff passed for both revisions"
+	@$(MAKE) -k signoff_base signoff_eco || { echo "[make] signoff failed for at least one revision"; exit 1; }
+	@echo "[make] signoff passed for both revisions"
 
 # The project's own checks of one revision, in a recipe that lists failures in the shell variable failed
 # The arguments are the revision's RTL files and its build folder.
@@ -314,11 +313,14 @@ $(ECO)/synth.v: $(ECO_STAMPS)/synth.sha
 	$(call run_stage,eco_synth,RTL_FILES="$(ECO_RTL)" BUILD_DIR=$(ECO) $(YOSYS) -c flow/synth.tcl,$(ECO))
 
 # The ECO stage on the base's final database and its extracted wires
+# The timing ECO of the base flow then repairs slew and timing on the revision's extracted wires.
 $(ECO_STAMPS)/change.sha: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/scan_chains.txt $(ECO)/synth.v \
-  flow/functional_eco.tcl flow/eco_patch.py flow/advance.tcl $(COMMON) FORCE
+  flow/functional_eco.tcl flow/eco_patch.py flow/advance.tcl flow/extract.tcl flow/eco.tcl flow/groups.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(ECO)/final.odb: $(ECO_STAMPS)/change.sha
 	$(call run_stage,functional_eco,ECO_DIR=$(ECO) $(OPENROAD_RUN) flow/functional_eco.tcl,$(ECO))
+	$(call run_stage,eco_extract,BUILD_DIR=$(ECO) STAGE=route $(OPENROAD_RUN) flow/extract.tcl,$(ECO))
+	$(call run_stage,eco_repair,BUILD_DIR=$(ECO) $(OPENROAD_RUN) flow/eco.tcl,$(ECO))
 $(eval $(call final_extraction,$(ECO),$(ECO_STAMPS)))
 
 # The advance decision's slack in both revisions, each with its own extracted wires

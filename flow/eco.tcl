@@ -1,4 +1,5 @@
 # Timing ECO on the routed database
+# It also finishes the functional ECO of the ECO revision, on that revision's routed database.
 
 source flow/open.tcl
 source flow/groups.tcl
@@ -98,6 +99,7 @@ proc repeat_slew_nets {} {
     dict lappend misses $net $iterm
   }
   set count 0
+  set index 0
   dict for {net far} $misses {
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     set far_x [expr {[tcl::mathop::+ {*}[lmap iterm $far { lindex [$iterm getAvgXY] 1 }]] / [llength $far]}]
@@ -111,12 +113,15 @@ proc repeat_slew_nets {} {
       if {[lsearch -exact $far $iterm] >= 0
           || abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} { lappend loads $iterm }
     }
-    set repeater_net [new_buffer slew_repeater_[incr count] [[ord::get_db] findMaster $repeater_cell] $net $x $y]
+    # A database that already holds repeaters (the ECO revision's) keeps their names
+    while {[[ord::get_db_block] findInst slew_repeater_[incr index]] ne "NULL"} {}
+    incr count
+    set repeater_net [new_buffer slew_repeater_$index [[ord::get_db] findMaster $repeater_cell] $net $x $y]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $repeater_net
     }
-    stage [format "slew repeater %d on %s at (%.1f %.1f) for %d of its loads" $count [$net getName] \
+    stage [format "slew repeater %d on %s at (%.1f %.1f) for %d of its loads" $index [$net getName] \
       [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}] [llength $loads]]
   }
   return $count

@@ -838,8 +838,8 @@ check_placement -verbose -report_file_name [eco_report functional_eco_check_plac
 check_supply_pins
 check_cell_limit [count_changes [eco_report functional_eco_cells.txt]]
 
-# Write the database and the DEF
-write_db $eco_dir/final.odb
-stage "saved $eco_dir/final.odb"
-write_def $eco_dir/final.def
-stage "saved $eco_dir/final.def"
+# Write the routed database, which the timing ECO of the base flow then judges on its extracted
+# wires (flow/eco.tcl): judged on the base's old wires, the changed base nets left 26 pins over the
+# slew limit in trial 4 (runs/eco-trial-2 to 5).
+write_db $eco_dir/route.odb
+stage "saved $eco_dir/route.odb"
