@@ -99,6 +99,9 @@ $(STAMPS)/chains.sha: $(BUILD)/place.odb flow/scan_chains.tcl $(COMMON) FORCE
 $(BUILD)/chains.odb: $(STAMPS)/chains.sha
 	$(call run_stage,scan_chains,IN_ODB=$(BUILD)/place.odb OUT_ODB=$@ $(OPENROAD_RUN) flow/scan_chains.tcl)
 
+# The chain list comes with the chains' database
+$(BUILD)/scan_chains.txt: $(BUILD)/chains.odb
+	@test -f $@
 $(eval $(call physical_stage,repair,$(BUILD)/chains.odb flow/groups.tcl))
 $(eval $(call physical_stage,detail_place,$(BUILD)/repair.odb))
 
