@@ -230,6 +230,24 @@ below the table give the tool's own lines, the diagnosis and what followed.
 
 Records
 -------
+   * - ``clock-4``
+     - ef188da tree stage on release-7's detailed placement, 4 threads
+     - clock tree stage, global routes
+     - +0.139 (flow mode, after the tree's repair)
+     - 0
+     - +0.080
+     - not routed
+     - not routed
+     - trunk repeaters along paths through the bank channels: worst clock-cell input 0.328 ns against 0.413 ns
+   * - ``eco-trial-6``
+     - e4b384b, on release-7's final database
+     - functional ECO and the base flow's timing ECO, routed and extracted
+     - +0.250 (func, advance decision), +0.302 (flow mode)
+     - 0
+     - +0.057 (flow mode)
+     - incremental
+     - 0 antenna nets, 0 pins over 0.5 ns slew at ss and ff; sign-off not run
+     - 114 cells added (6 repeaters), 15 resized, 12 removed
 
 .. toctree::
 
@@ -251,3 +269,5 @@ Records
    eco-trial-5
    clock-3
    release-7
+   clock-4
+   eco-trial-6
