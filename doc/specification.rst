@@ -560,8 +560,10 @@ in the levels below, and no later stage changes it.
      - clkbuf_16
      - A trunk from the root buffer to the centre of the bottom buffers,
        then binary splits by count along the longer side of their box,
-       with every bottom buffer at the same depth. An edge longer than
-       500 um gets repeaters
+       with every bottom buffer at the same depth. Each edge follows the
+       straight line, an L-shaped path or a path up a channel between
+       bank columns, whichever runs least over the SRAMs and the keep-out;
+       an edge longer than 500 um along that path gets repeaters on it
    * - Balance
      - clkdlybuf4s50_1, clkdlybuf4s25_1, clkdlybuf4s15_1, clkbuf_1
      - Delay cells ahead of bottom buffers, then ahead of leaf drivers,
@@ -579,7 +581,11 @@ to twice as heavy as the extraction, and the registers balanced on it
 spread over 0.667 ns once extracted (run ``clock-3``).
 Clock nets are routed on met1 to met4 at the default width, like signals,
 because met5 carries the grid, and the 500 um repeater spacing keeps the
-wire share of a branch's delay small. A non-default rule was not used.
+wire share of a branch's delay small. A non-default rule was not used. The
+SRAMs block met1 to met4 for the trunk, so a trunk edge between the bank
+rows and the edges of the die takes a bank channel: a repeater put on the
+straight line across a bank row was moved out beside it and left a 1,160
+um detour on met1 and met2 (run ``clock-4``).
 
 Resets
 ^^^^^^
