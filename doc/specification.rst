@@ -582,10 +582,11 @@ spread over 0.667 ns once extracted (run ``clock-3``).
 Clock nets are routed on met1 to met4 at the default width, like signals,
 because met5 carries the grid, and the 500 um repeater spacing keeps the
 wire share of a branch's delay small. A non-default rule was not used. The
-SRAMs block met1 to met4 for the trunk, so a trunk edge between the bank
-rows and the edges of the die takes a bank channel: a repeater put on the
-straight line across a bank row was moved out beside it and left a 1,160
-um detour on met1 and met2 (run ``clock-4``).
+SRAMs block met1 and met2 over their whole area and parts of met3 and met4,
+so a trunk edge between the bank rows and the edges of the die takes a bank
+channel: a repeater put on the straight line across a bank row was moved
+out beside it and left a 1,160 um detour on met1 and met2 (run
+``clock-4``).
 
 Resets
 ^^^^^^
