@@ -323,7 +323,7 @@ $(ECO_STAMPS)/change.sha: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/s
 $(ECO)/final.odb: $(ECO_STAMPS)/change.sha
 	$(call run_stage,functional_eco,ECO_DIR=$(ECO) $(OPENROAD_RUN) flow/functional_eco.tcl,$(ECO))
 	$(call run_stage,eco_extract,BUILD_DIR=$(ECO) STAGE=route $(OPENROAD_RUN) flow/extract.tcl,$(ECO))
-	$(call run_stage,eco_repair,BUILD_DIR=$(ECO) $(OPENROAD_RUN) flow/eco.tcl,$(ECO))
+	$(call run_stage,eco_repair,BUILD_DIR=$(ECO) FROZEN_ODB=$(BUILD)/final.odb $(OPENROAD_RUN) flow/eco.tcl,$(ECO))
 $(eval $(call final_extraction,$(ECO),$(ECO_STAMPS)))
 
 # The advance decision's slack in both revisions, each with its own extracted wires

@@ -14,6 +14,21 @@ set_parasitics
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/route_$corner.spef }
 slack_line "routed"
 
+# Cells held in size and place: with FROZEN_ODB, every cell of that database
+# The ECO revision's pass gives the base's final database, whose placement its sign-off keeps: in
+# run eco-trial-6, 13 base cells that this step upsized were moved by legalization, a flip-flop
+# among them by 25 um. Only the ECO's own cells are then resized, and the rest get repeaters. Setup
+# repair, which resizes and moves any cell on a path, is left out; hold repair only adds buffers.
+set frozen_cells {}
+if {[info exists ::env(FROZEN_ODB)]} {
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_db $frozen_db $::env(FROZEN_ODB)
+  foreach inst [[[$frozen_db getChip] getBlock] getInsts] { dict set frozen_cells [$inst getName] 1 }
+  odb::dbDatabase_destroy $frozen_db
+  stage "[dict size $frozen_cells] cells of $::env(FROZEN_ODB) held in size and place"
+}
+proc frozen {inst} { dict exists $::frozen_cells [$inst getName] }
+
 # Pins over the slew limit at a corner, with the extracted wires: a list of pin names and slews
 proc slew_violators {corner} {
   set file [report_file eco_slew_$corner.txt]
@@ -67,7 +82,7 @@ proc upsize_slew_drivers {rounds} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
-      if {[[$inst getMaster] isBlock]} continue
+      if {[[$inst getMaster] isBlock] || [frozen $inst]} continue
       if {![dict exists $drivers $inst] || $slew > [dict get $drivers $inst]} { dict set drivers $inst $slew }
     }
     set resized 0
@@ -149,7 +164,9 @@ if {[sta::worst_slack -max] < $setup_margin_eco || [sta::worst_slack -min] < $ho
   set_max_transition $eco_slew_limit [current_design]
   upsize_slew_drivers 3
   if {[repeat_slew_nets]} { upsize_slew_drivers 1 }
-  repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100
+  if {[dict size $frozen_cells] == 0} {
+    repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100
+  }
   repair_timing -hold -hold_margin $hold_margin_eco -setup_margin $setup_margin_eco
 
   global_connect
