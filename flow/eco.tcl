@@ -17,7 +17,8 @@ slack_line "routed"
 # Cells held in size and place: with FROZEN_ODB, every cell of that database
 # The ECO revision's pass gives the base's final database, whose placement its sign-off keeps: in
 # run eco-trial-6, 13 base cells that this step upsized were moved by legalization, a flip-flop
-# among them by 25 um. Only the ECO's own cells are then resized, and the rest get repeaters. Setup
+# among them by 25 um. Only the ECO's own cells are then resized, and the rest get repeaters; a
+# net of the base that the ECO did not touch is left as the base's timing ECO judged it. Setup
 # repair, which resizes and moves any cell on a path, is left out; hold repair only adds buffers.
 set frozen_cells {}
 if {[info exists ::env(FROZEN_ODB)]} {
@@ -28,6 +29,14 @@ if {[info exists ::env(FROZEN_ODB)]} {
   stage "[dict size $frozen_cells] cells of $::env(FROZEN_ODB) held in size and place"
 }
 proc frozen {inst} { dict exists $::frozen_cells [$inst getName] }
+# A net whose every pin is on a held cell is the base's own, and is left as the base judged it
+proc untouched {net} {
+  if {[dict size $::frozen_cells] == 0} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![frozen [$iterm getInst]]} { return 0 }
+  }
+  return 1
+}
 
 # Pins over the slew limit at a corner, with the extracted wires: a list of pin names and slews
 proc slew_violators {corner} {
@@ -78,7 +87,7 @@ proc upsize_slew_drivers {rounds} {
       set pin [sta::find_pin $name]
       if {$pin eq "NULL" || $pin eq ""} continue
       set net [[sta::sta_to_db_pin $pin] getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [untouched $net]} continue
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
@@ -108,7 +117,7 @@ proc repeat_slew_nets {} {
   foreach {name slew} [slew_violators slow] {
     set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal] || [untouched $net]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
     dict lappend misses $net $iterm
@@ -121,17 +130,28 @@ proc repeat_slew_nets {} {
     set far_y [expr {[tcl::mathop::+ {*}[lmap iterm $far { lindex [$iterm getAvgXY] 2 }]] / [llength $far]}]
     set x [expr {round(($driver_x + $far_x) / 2.0)}]
     set y [expr {round(($driver_y + $far_y) / 2.0)}]
+    # A held driver, which cannot grow, gets a buf_2 beside it for every load, the buffer with the
+    # least input capacitance (1.7 fF at ss_100C_1v60, buf_8 6.9 fF); the next round sizes it for
+    # its loads. With base cells held, an o31ai_1 read 0.736 ns at its output with a buf_8 halfway
+    # and its near loads, and 0.708 ns with the buf_8 beside it alone.
+    set held [frozen [[$net getFirstOutput] getInst]]
+    set master $repeater_cell
+    if {$held} {
+      set x $driver_x
+      set y $driver_y
+      set master sky130_fd_sc_hd__buf_2
+    }
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       lassign [$iterm getAvgXY] found load_x load_y
-      if {[lsearch -exact $far $iterm] >= 0
+      if {$held || [lsearch -exact $far $iterm] >= 0
           || abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} { lappend loads $iterm }
     }
     # A database that already holds repeaters (the ECO revision's) keeps their names
     while {[[ord::get_db_block] findInst slew_repeater_[incr index]] ne "NULL"} {}
     incr count
-    set repeater_net [new_buffer slew_repeater_$index [[ord::get_db] findMaster $repeater_cell] $net $x $y]
+    set repeater_net [new_buffer slew_repeater_$index [[ord::get_db] findMaster $master] $net $x $y]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $repeater_net
