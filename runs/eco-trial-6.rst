@@ -34,30 +34,81 @@ Six repeaters went on nets of the patch itself, whose new drivers the
 functional ECO sizes on estimated wires; the 25 misses of the routed
 database are the same kind of miss as trial 4's 26.
 
+That first pass upsized 13 cells of the base in place, and legalization
+then moved all 13 (``u_sequencer.margin[0]``, a flip-flop, by 25 um), which
+the revision's sign-off, keeping the base placement, would fail. Three more
+passes of the timing ECO ran on the same routed ECO database, with the
+base's final database given as ``FROZEN_ODB`` (commits 0f6ebed and
+3949273), whose cells are then held in size and place:
+
+.. list-table:: Passes of the timing ECO on the routed ECO database
+   :header-rows: 1
+
+   * - Pass, commit
+     - Rule for a base cell
+     - Repeaters
+     - Pins over 0.5 ns at ss_100C_1v60, after extraction
+     - Base cells resized / moved
+   * - 1, e4b384b
+     - upsized like any other
+     - 6
+     - 0
+     - 13 / 13
+   * - 2, 0f6ebed
+     - held; a buf_8 halfway to the loads that miss
+     - 19
+     - 4 (``_121436_/Y``, an o31ai_1, 0.736 ns)
+     - 0 / 0
+   * - 3, uncommitted
+     - held; a buf_8 beside a held driver for all its loads
+     - 19
+     - 4 (``_121436_/Y`` 0.708 ns: the buf_8's input is 6.9 fF)
+     - 0 / 0
+   * - 4, 3949273
+     - held; a buf_2 (1.7 fF) beside a held driver; base nets without
+       an ECO pin left as the base judged them
+     - 13
+     - 0
+     - 0 / 0
+
+In pass 2 six of the repeaters went on base nets without a pin of the ECO
+(``net29385``, ``_054998_``, ``net29546``, ``net25982``, ``net29411``,
+``net29356``), which the timing ECO reads over its own margin of 0.45 ns
+and pass 1 had upsized; pass 4 leaves such nets as the base's timing ECO
+left them, and sign-off passed them in run ``release-7``. Pass 3 ran from the working tree and was stopped after
+its figures were read; its rule is the one pass 4 refines.
+
 .. list-table:: Routed and extracted again after the timing ECO
    :header-rows: 1
 
    * - Figure
      - Base (``release-7``)
-     - ``eco-trial-6``
+     - Pass 1
+     - Pass 4
    * - Advance decision setup, ss_100C_1v60, func (ns)
      - +0.687
      - +0.250
+     - +0.237
    * - Setup, ss_100C_1v60, flow constraints (ns)
      - +0.683 (sign-off, func)
      - +0.302
+     - +0.289
    * - Hold, ff_n40C_1v95, flow constraints (ns)
      - +0.055 (sign-off)
      - +0.057
-   * - Pins over 0.5 ns slew at ss_100C_1v60 and ff_n40C_1v95
+     - +0.057
+   * - Pins over 0.5 ns slew at ss, tt and ff
      - 0
      - 0
-   * - Cells added / moved / resized / removed
-     - 
-     - 114 (108 + 6 repeaters) / 0 / 15 / 12
+     - 0
+   * - Cells added / resized / removed
+     -
+     - 114 / 15 / 12
+     - 121 / 2 (both the ECO's own) / 12
    * - Stage time at 4 threads
-     - 
+     -
      - functional ECO 15 min, extraction 2 min, timing ECO 21 min
+     - timing ECO 20 min
 
 The routed figures after the timing ECO were read in a short OpenROAD
 session, not committed, that loads the final database at one corner with
@@ -65,7 +116,6 @@ that corner's own extraction (``load_final_corner`` of
 ``flow/corner.tcl``), reads the flow's constraints and reports
 ``report_check_types -max_slew``; the advance decision's slack comes from
 ``flow/eco_timing.tcl``. Sign-off did not judge this trial: run
-``release-8`` signs off the revision on its own base. The 15 resized cells
-are drivers that the timing ECO upsized in place, base or new; the
-specification's cell limit counts cells added and moved, and sign-off's
-``frozen`` check reports resized cells as ``cells_resized``.
+``release-8`` signs off the revision on its own base. The base cells
+were compared by name, master and place between the two final databases
+in the same kind of session.

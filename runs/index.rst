@@ -240,14 +240,14 @@ Records
      - not routed
      - trunk repeaters along paths through the bank channels: worst clock-cell input 0.328 ns against 0.413 ns
    * - ``eco-trial-6``
-     - e4b384b, on release-7's final database
+     - e4b384b to 3949273, on release-7's final database
      - functional ECO and the base flow's timing ECO, routed and extracted
-     - +0.250 (func, advance decision), +0.302 (flow mode)
+     - +0.237 (func, advance decision), +0.289 (flow mode)
      - 0
      - +0.057 (flow mode)
      - incremental
-     - 0 antenna nets, 0 pins over 0.5 ns slew at ss and ff; sign-off not run
-     - 114 cells added (6 repeaters), 15 resized, 12 removed
+     - 0 antenna nets, 0 pins over 0.5 ns slew at ss, tt and ff; sign-off not run
+     - pass 4 (3949273, base cells held): 121 cells added (13 repeaters), 0 base cells resized or moved, 12 removed
 
 .. toctree::
 
