@@ -29,7 +29,7 @@ COMMON := flow/config.tcl flow/open.tcl flow/lfr_engine.sdc $(SRAM_LIBS) $(SRAM_
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
-.PHONY: eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco
+.PHONY: eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -243,8 +243,10 @@ endef
 $(eval $(call final_report_rules,$(BUILD)))
 final_report: $(BUILD)/reports/final_report.txt
 
-# Whole sign-off of both revisions, the base first, each followed by the project's own checks
+# Whole sign-off of both revisions, each followed by the project's own checks
 # SIGNOFF_FLAGS can add --record, which renews the rows of each configuration's name in runs/signoff.csv.
+# The sign-off command takes --record and --release only in runs of their own: make release applies
+# the release bars after a recorded make signoff.
 # Each revision is built and judged even when the other failed, and the target fails if either did.
 # With -j2 the ECO revision's sources and synthesis run beside the base's stages, and its ECO stage
 # beside the base's views and sign-off; -k carries on with one revision when the other fails.
@@ -357,6 +359,15 @@ signoff_eco: $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_rep
 	  $(call own_checks,$(ECO_RTL),$(ECO)); \
 	  if [ -n "$$failed" ]; then echo "[make] signoff_eco failed:$$failed"; exit 1; fi; \
 	  echo "[make] signoff_eco passed"
+
+# Release bars on both revisions, against the figures in runs/signoff.csv
+release_base: $(BUILD)/final.gds $(VIEWS)/manifest.txt $(BUILD)/reports/final_report.txt
+	signoff run signoff/lfr_engine.toml --release --out build/signoff/release_base
+release_eco: $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_report.txt $(ECO_SRC)/design.json
+	signoff run signoff/lfr_engine_eco.toml -D build=$(ECO) -D base=$(BUILD) --release --out build/signoff/release_eco
+release:
+	@$(MAKE) -k release_base release_eco || { echo "[make] release failed for at least one revision"; exit 1; }
+	@echo "[make] release bars passed for both revisions"
 
 clean:
 	rm -rf $(BUILD)
