@@ -76,7 +76,8 @@ proc stronger_master {master factor} {
 # The nets keep their extracted wires, so each round is judged on them. repair_design in this session
 # has no estimate for a net (EST-0027): in run release-2 it judged 237 pins over where extraction found
 # 41, and drove two new 340 um nets with clkbuf_1 cells, which with their antenna diodes reached
-# 1.34 ns. Drivers are sized for slew_target, which leaves room for diodes added afterwards.
+# 1.34 ns. Drivers are sized for slew_target, which leaves room for diodes added afterwards; a
+# driver already within it is left for a repeater.
 set slew_target 0.35
 set eco_slew_limit 0.45
 proc upsize_slew_drivers {rounds} {
@@ -92,6 +93,11 @@ proc upsize_slew_drivers {rounds} {
       if {$driver eq "NULL"} continue
       set inst [$driver getInst]
       if {[[$inst getMaster] isBlock] || [frozen $inst]} continue
+      # A driver whose own output is within the target is not what is slow: the wire is, and a
+      # repeater follows. In run release-8 a buf_12 at 0.337 ns drove a tile bank's din0[2] at
+      # 0.460 ns; upsized, moved and routed again, the pin read 0.563 ns.
+      set output [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+      if {max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) < $slew_target} continue
       if {![dict exists $drivers $inst] || $slew > [dict get $drivers $inst]} { dict set drivers $inst $slew }
     }
     set resized 0
