@@ -7,7 +7,7 @@ tiles from the sub-aperture decoder on its west edge and sends refocused
 pixels to the image encoder, which abuts its east edge. Its south-east corner
 is left free for the chip's process monitor. You place it with the views that
 ``make views`` writes (the README, section Hand-off views). The figures on
-this page come from run ``release-5`` of the base revision, unless a row says
+this page come from run ``release-8`` of the base revision, unless a row says
 otherwise.
 
 Two revisions are delivered, the base ``lfr_engine`` and the ECO revision,
@@ -77,13 +77,13 @@ shorter met5 pieces inside the block, which need no connection.
 The static drop limit is 3% a rail (54 mV at 1.80 V), from your supply to
 every cell of the block. The block's drop and the drop of your grid add, so
 the limit is shared between them. With ideal supplies at the strap ends the
-block drops 0.90% (16.2 mV) on ``vccd1`` in run ``release-5``, which leaves
-your grid 2.1% (37.8 mV) up to every strap end. That figure rests on the
+block drops 0.95% (17.2 mV) in run ``release-8``, which leaves your grid
+2.05% (36.8 mV) up to every strap end. That figure rests on the
 SRAMs' typical-only power and is an estimate.
 
 Power on the workload (the bench run ``test=workload``, mode ``func``) is
-128.9 mW at tt_025C_1v80 in run ``release-5``, 52.9 mW of it in the SRAMs,
-which is about 72 mA from ``vccd1``. The SRAMs' Liberty gives only typical
+135.5 mW at tt_025C_1v80 in run ``release-8``, 52.9 mW of it in the SRAMs,
+which is about 75 mA from ``vccd1``. The SRAMs' Liberty gives only typical
 power, to which sign-off adds 3 mW a macro, so the figure is an estimate.
 
 Process monitor keep-out
@@ -130,29 +130,30 @@ Clocks and resets
 
 Each clock enters through a clkbuf_16 beside its pin, and the block's own
 tree follows. The timing models give its insertion delay from the pin to the
-registers. The table lists the rising edge from the models that ``make
-views`` wrote from the database of run ``release-5``.
+registers. The table lists the rising edge at the register and SRAM clock
+pins, from ``make final_report`` on the base's final database of run
+``release-8``, one corner a session with that corner's extraction.
 
-.. list-table:: Clock insertion delay, rising edge, shortest to longest
+.. list-table:: Clock insertion delay, rising edge, shortest to longest, and mean
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``ring_clk``
    * - ss_100C_1v60
-     - 2.90 to 4.26 ns
-     - 1.29 to 1.43 ns
+     - 5.306 to 5.805 ns, mean 5.537 ns
+     - 2.190 to 2.349 ns, mean 2.285 ns
    * - tt_025C_1v80
-     - 1.62 to 2.39 ns
-     - 0.73 to 0.82 ns
+     - 2.959 to 3.303 ns, mean 3.112 ns
+     - 1.236 to 1.337 ns, mean 1.293 ns
    * - ff_n40C_1v95
-     - 1.08 to 1.60 ns
-     - 0.49 to 0.54 ns
+     - 1.968 to 2.209 ns, mean 2.078 ns
+     - 0.826 to 0.892 ns, mean 0.866 ns
 
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers, and the block holds every register on a port path within 0.5 ns
-of that mean (0.416 ns in run ``release-5``). Balance the clock of the
-decoder's and the encoder's port registers to that mean.
+of that mean (0.268 ns at ss_100C_1v60 in run ``release-8``). Balance the
+clock of the decoder's and the encoder's port registers to that mean.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring segment. Either can be
 applied alone, and when you apply both you may release them in either order.
@@ -302,21 +303,29 @@ Every flip-flop is on one of nine chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The flow stitches the chains by placement and lists them, in
 order from ``scan_in``, in ``scan_chains.txt`` in the build folder.
 
-.. list-table:: Scan chains in run ``release-5``
+.. list-table:: Scan chains in run ``release-8``
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flip-flops
+     - Flip-flops, base
+     - Flip-flops, ECO revision
    * - 0
      - ``clk``
      - 514
+     - 518
    * - 1 to 7
      - ``clk``
+     - 513 each
      - 513 each
    * - 8
      - ``ring_clk``
      - 24
+     - 26
+
+The ECO revision's four new ``clk`` flip-flops join chain 0 and its two
+new ring flip-flops chain 8, each after a flip-flop on its own clock leaf;
+``build/eco/scan_chains.txt`` lists its chains.
 
 .. list-table:: Modes
    :header-rows: 1
