@@ -347,7 +347,8 @@ In ``shift`` every clock gate passes its clock and every register reset
 comes straight from ``rst_n`` or ``ring_rst_n``, so hold both resets high
 while you shift. Time scan at the chip on the netlist with the SPEF and
 ``lfr_engine_shift.sdc``, because the timing models cover ``func`` only.
-The shift simulation through all nine chains passed in run ``release-5``.
+The shift simulation through all nine chains passed in run ``release-8``
+for both revisions.
 It is two-state and uses SRAM stubs, and capture and ATPG are not covered.
 
 Revisions

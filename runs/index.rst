@@ -248,6 +248,15 @@ Records
      - incremental
      - 0 antenna nets, 0 pins over 0.5 ns slew at ss, tt and ff; sign-off not run
      - pass 4 (3949273, base cells held): 121 cells added (13 repeaters), 0 base cells resized or moved, 12 removed
+   * - ``release-8``
+     - 697442c, clean checkout, 12 threads
+     - both revisions signed off; release bars on the base
+     - +0.501 base, +0.121 ECO (func); advance decision +0.635 base, +0.258 ECO
+     - 0
+     - +0.051 base, +0.052 ECO
+     - 0 GCells
+     - 0 router violations, DRC and LVS clean in both
+     - base 79,694 placed cells, ``clk`` spread 0.499 ns; ECO 121 cells added, 12 removed
 
 .. toctree::
 
@@ -271,3 +280,4 @@ Records
    release-7
    clock-4
    eco-trial-6
+   release-8

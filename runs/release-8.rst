@@ -7,9 +7,10 @@ A clone of the repository with an empty build folder ran::
 
 which builds and signs off the base and the ECO revision, each followed by
 the project's own checks. The build folder was empty at the first start,
-with commit d42b187. The run was restarted three times in the same
-checkout, each time after a change that only later stages read; make then
-reran only the stages whose inputs had changed in content:
+with commit d42b187. The run was restarted twice in the same checkout,
+and took one more change while it ran, each time a change that only later
+stages read; make reran only the stages whose inputs had changed in
+content:
 
 .. list-table:: Starts
    :header-rows: 1
@@ -26,7 +27,8 @@ reran only the stages whose inputs had changed in content:
      - detailed placement (the stage in progress at the stop, run
        again), clock tree, global route, detailed route
    * - 3949273
-     - ``flow/eco.tcl`` again, pulled before the timing ECO stage
+     - ``flow/eco.tcl`` again, pulled into the checkout while detailed
+       routing ran, before the timing ECO stage read it; no restart
      - timing ECO, views, final report and the ECO revision's stages up
        to its functional ECO; the sign-off step stopped with ``SIGNOFF
        ERROR: CI and releases compare figures with the record; write it in
@@ -225,12 +227,107 @@ scan input of ``u_sequencer.issue_tag[11]``: scan links between
 neighbours on leaves of different delay, which the timing ECO buffers to
 its hold margin of 0.05 ns.
 
-TBD_RELEASE_BASE
+``make release_base`` then ran the sign-off command with ``--release``
+on the same build, against the figures that the recorded run wrote::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lfr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 
 ECO revision
 ------------
 
-TBD_ECO
+The ECO revision's stages ran on the base's final database of this run:
+the patched sources and their synthesis (``build/eco/src``,
+``build/eco/synth.v``), the functional ECO, the extraction of its routed
+database at each corner and the base flow's timing ECO with the base's
+cells held (``FROZEN_ODB``), then the GDS, the views and the final report.
+
+The stages' own lines::
+
+    [functional_eco] base, extracted: advance decision setup slack 0.635 ns at the slow corner
+    [functional_eco] patched and sized: advance decision setup slack 0.528 ns at the slow corner
+    [functional_eco] u_sequencer.tile_reserved\[1\]$_DFFE_PN0P_ on leaf clock_leaf_54 (sky130_fd_sc_hd__clkbuf_16, 9 registers before) of clk, 18.7 um away
+    [functional_eco] u_ring.offer\[8\]$_DFFE_PP_ into chain 8 after u_ring.offer\[3\]$_DFFE_PP_, at position 12 of 25
+    [functional_eco] cells added 109, moved 0, resized 0, removed 12
+    [eco] routed: setup slow 0.276 ns (total 0.000), setup fast 3.857 ns, hold fast 0.052 ns (total 0.000), hold slow 0.389 ns
+    [eco] 569526 cells of build/lfr_engine/final.odb held in size and place
+    [eco] routed: 28 slew and 0 capacitance misses
+    [eco] slew round 1: 6 drivers over the limit, 2 upsized
+    [eco] 30 nets to route again
+    [eco_timing] build/lfr_engine: advance decision setup slack 0.635 ns at the slow corner
+    [eco_timing] build/eco: advance decision setup slack 0.258 ns at the slow corner
+
+The timing ECO put 12 repeaters (a buf_2 beside each held driver, a
+buf_8 elsewhere) and upsized two of the ECO's own cells; the revision's
+final report reads no slew or capacitance miss at any corner.
+
+.. list-table:: Both revisions, ``make final_report`` and ``flow/eco_timing.tcl``, routed and extracted
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - Setup WNS, func, ss_100C_1v60
+     - +0.501 ns, from ``out_credit``
+     - +0.121 ns, from ``out_credit``
+   * - Advance decision from registers, func, ss_100C_1v60
+     - +0.635 ns
+     - +0.258 ns
+   * - Setup WNS, shift, ss_100C_1v60
+     - +10.088 ns
+     - +10.072 ns
+   * - Hold WNS, ff_n40C_1v95, both modes
+     - +0.051 ns
+     - +0.052 ns
+   * - Slew and capacitance misses, every corner
+     - 0
+     - 0
+   * - ``clk`` spread, ss_100C_1v60
+     - 0.499 ns over 4,125 pins
+     - 0.499 ns over 4,129 pins
+   * - Port registers against the mean, ss_100C_1v60
+     - +0.268 ns
+     - +0.273 ns
+   * - Scan chains
+     - 514, 7 x 513, 24
+     - 518, 7 x 513, 26
+
+The five worst setup paths of the revision at ss_100C_1v60 are the input
+paths from ``out_credit`` to the four banks' start flags (+0.121, +0.121,
++0.322, +0.323 ns), which now pass the threshold compare, then
+``view_valid`` to ``u_loader.fill_free`` (+0.663 ns). Its five worst hold
+paths at ff_n40C_1v95 are the base's scan links, at +0.052 to +0.084 ns.
+
+The sign-off command on ``signoff/lfr_engine_eco.toml`` (build
+``build/eco``, base ``build/lfr_engine``) read::
+
+    PASS  bench        16 of 16 items passed, 19 s
+    PASS  equiv        6 of 6 items passed, 219 s
+    PASS  frozen       7 of 7 items passed, 516 s
+            note: placement: frozen.except allows 12 changes
+            note: clock_tree: frozen.except allows 6 changes
+    PASS  gatesim      24 of 24 items passed, 526 s
+    PASS  electrical   19 of 19 items passed, 398 s
+    PASS  lvs          11 of 11 items passed, 2111 s
+    PASS  drc          3 of 3 items passed, 3805 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS lfr_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.1209 ns (func, ss_100C_1v60), +10.0722 ns (shift),
+hold +0.0515 ns (ff_n40C_1v95, both modes), port registers 0.273 ns, clock
+pins 116.3 ps at tt_025C_1v80, ``clk`` spread 0.499 ns, IR drop 0.95%
+(17.2 mV), 135.5 mW on the workload, 79,803 placed cells; ``frozen``
+counts 120 cells added, 0 moved, 0 resized, 12 removed and 243 nets routed
+again (goal ``eco_cells_added_or_moved`` = 120, at most 150). The own
+checks passed after it on the patched RTL and ``build/eco/final.odb``: the
+four-state reset and ready edge checks, the scan shift simulation through
+the nine chains with the new lengths (4,135 flip-flops) and the floorplan
+check (``[make] signoff_eco passed``). The make ended with ``[make] signoff
+passed for both revisions`` at 05:00 UTC.
+
+``make release_eco`` was started at 04:56 UTC on the same build and had not
+ended when this record was committed; its result is not recorded here.
 
 Pictures
 --------
