@@ -250,7 +250,7 @@ Records
      - pass 4 (3949273, base cells held): 121 cells added (13 repeaters), 0 base cells resized or moved, 12 removed
    * - ``release-8``
      - 697442c, clean checkout, 12 threads
-     - both revisions signed off; release bars on the base
+     - both revisions signed off, release bars on both
      - +0.501 base, +0.121 ECO (func); advance decision +0.635 base, +0.258 ECO
      - 0
      - +0.051 base, +0.052 ECO

@@ -326,8 +326,12 @@ the nine chains with the new lengths (4,135 flip-flops) and the floorplan
 check (``[make] signoff_eco passed``). The make ended with ``[make] signoff
 passed for both revisions`` at 05:00 UTC.
 
-``make release_eco`` was started at 04:56 UTC on the same build and had not
-ended when this record was committed; its result is not recorded here.
+``make release_eco`` then ran the sign-off command with ``--release`` on
+the same build::
+
+    PASS  drc          3 of 3 items passed, 3748 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lfr_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Pictures
 --------
