@@ -99,3 +99,8 @@ max = 144.0
 figure = "die_area_um2"
 min = 7100000.0
 max = 7160000.0
+
+# Clock network power on the workload, at most about 72% of release 1.0's 25.0 mW
+[[goal]]
+figure = "clock_power_mw"
+max = 18.0
