@@ -328,12 +328,18 @@ $(ECO)/final.odb: $(ECO_STAMPS)/change.sha
 	$(call run_stage,eco_repair,BUILD_DIR=$(ECO) FROZEN_ODB=$(BUILD)/final.odb $(OPENROAD_RUN) flow/eco.tcl,$(ECO))
 $(eval $(call final_extraction,$(ECO),$(ECO_STAMPS)))
 
+# The sign-off's [frozen] table, whose exceptions are the base cells that the stage removed
+# It is written from the stage's own list of changed cells after every run of the stage, so a rebuilt
+# base renews it.
+$(ECO)/frozen.toml: $(ECO)/final.odb flow/frozen_exceptions.py
+	$(call run_stage,frozen_exceptions,python3 flow/frozen_exceptions.py --cells $(ECO)/reports/functional_eco_cells.txt --out $@,$(ECO))
+
 # The advance decision's slack in both revisions, each with its own extracted wires
 ADVANCE_REPORTS := $(BUILD)/reports/advance_path.txt $(ECO)/reports/advance_path.txt
 $(ADVANCE_REPORTS) &: $(BUILD)/final_slow.spef $(ECO)/final_slow.spef flow/eco_timing.tcl flow/advance.tcl
 	$(call run_stage,timing_base,TIMING_DIR=$(BUILD) $(OPENROAD_RUN) flow/eco_timing.tcl,$(ECO))
 	$(call run_stage,timing_eco,TIMING_DIR=$(ECO) $(OPENROAD_RUN) flow/eco_timing.tcl,$(ECO))
-eco_change: $(ECO)/final.odb $(ADVANCE_REPORTS)
+eco_change: $(ECO)/final.odb $(ECO)/frozen.toml $(ADVANCE_REPORTS)
 
 # GDS of the ECO database
 eco_gds: $(ECO)/final.gds
@@ -353,7 +359,7 @@ eco_final_report: $(ECO)/reports/final_report.txt
 # ECO: sign-off on its layout, then the project's own checks on the patched RTL and the ECO database
 # The scan shift simulation reads the chain list that the stage wrote, with the new flip-flops in it.
 SIGNOFF_ECO_OUT ?= build/signoff/eco
-signoff_eco: $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_report.txt $(ADVANCE_REPORTS) $(ECO_SRC)/design.json
+signoff_eco: $(ECO)/frozen.toml $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_report.txt $(ADVANCE_REPORTS) $(ECO_SRC)/design.json
 	@failed=""; \
 	  signoff run signoff/lfr_engine_eco.toml -D build=$(ECO) -D base=$(BUILD) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	  $(call own_checks,$(ECO_RTL),$(ECO)); \
@@ -363,7 +369,7 @@ signoff_eco: $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_rep
 # Release bars on both revisions, against the figures in runs/signoff.csv
 release_base: $(BUILD)/final.gds $(VIEWS)/manifest.txt $(BUILD)/reports/final_report.txt
 	signoff run signoff/lfr_engine.toml --release --out build/signoff/release_base
-release_eco: $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_report.txt $(ECO_SRC)/design.json
+release_eco: $(ECO)/frozen.toml $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_report.txt $(ECO_SRC)/design.json
 	signoff run signoff/lfr_engine_eco.toml -D build=$(ECO) -D base=$(BUILD) --release --out build/signoff/release_eco
 release:
 	@$(MAKE) -k release_base release_eco || { echo "[make] release failed for at least one revision"; exit 1; }

@@ -1,6 +1,6 @@
 # Sign-off configuration of lfr_engine with the functional ECO
 
-include = "signoff/lfr_engine.limits.toml"
+include = ["signoff/lfr_engine.limits.toml", "$build/frozen.toml"]
 design = "build/eco/src/design.json"
 
 # Build folders of the ECO and of the base it starts from
@@ -8,21 +8,14 @@ design = "build/eco/src/design.json"
 build = "build/eco"
 base = "build/lfr_engine"
 
+# The [frozen] table is in $build/frozen.toml, which make writes after each ECO stage with flow/frozen_exceptions.py.
+# Its exceptions are the registers that the patch adds and the base cells that the stage removes, read from
+# $build/reports/functional_eco_cells.txt, so they follow the base that the stage started from.
+
 [files]
 synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
-
-# The base's final layout, which the ECO changes only where the statement of work allows
-[frozen]
-start = "$base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_ring.offer[7]*", "u_ring.offer[8]*", "u_ring.staged_reserved*", "u_sequencer.tile_reserved*",
-  "_121738_", "_121739_", "_121740_", "_121741_", "_121742_", "_121743_",
-  "_121747_", "_121748_", "_121754_", "_121755_", "place20913", "place20914",
-]
-reason = "The six flip-flops of the reserved field are new sinks of the tree, each on the nearest free-running leaf of its clock. The ECO stage removes the gates and repair buffers that only formed the old final-plane term of the advance decision, which the new term replaces; their names are those of the base build, and the stage lists them in build/eco/reports/functional_eco_cells.txt."
 
 # The ECO adds or moves at most 150 cells
 [[goal]]
