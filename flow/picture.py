@@ -22,7 +22,12 @@ UNIT_PREFIXES = [
 PORT_UNITS = {"view_": "loader", "out_": "output", "ring_": "ring"}
 UNIT_COLORS = {
     "loader": 0x1f5fd0, "sequencer": 0xe01010, "gather": 0xff9000, "lanes": 0x20a020,
-    "depth select": 0x9030c0, "output": 0x8c4a20, "ring": 0xf050c0, "clock tree": 0x000000, "other": 0xd8d8d8,
+    "depth select": 0x9030c0, "output": 0x8c4a20, "ring": 0xf050c0, "clock tree": 0x000000,
+}
+# Cells that belong to no unit, by kind
+NO_UNIT_COLORS = {
+    "tap cells": 0xd8d8d8, "antenna diodes": 0x9cb4c8, "tie cells": 0x505050, "decap cells": 0xc8c0a8,
+    "scan-enable buffers": 0x00b8b8, "reset synchronizers": 0xffd000, "repair buffers without a unit": 0x808000, "other": 0xf0a0a0,
 }
 LANE_COLORS = [0xb8f0a0, 0x98e080, 0x78d060, 0x58c048, 0x40b038, 0x30a030, 0x208828, 0x107018, 0x085810, 0x004008]
 PORT_COLORS = [("view_", 0x1f5fd0), ("out_", 0x8c4a20), ("ring_", 0xf050c0), ("scan_", 0x707070), ("", 0x000000)]
@@ -42,6 +47,10 @@ CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 # Cells that pass a clock on from that input pin
 CLOCK_PASS = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf4s\d+|s?dlclkp)_\d+$")
 PHYSICAL = re.compile(r"__(tapvpwrvgnd|conb|diode|decap)_\d+$")
+PHYSICAL_KINDS = {"tapvpwrvgnd": "tap cells", "conb": "tie cells", "diode": "antenna diodes", "decap": "decap cells"}
+RESET_SYNC = re.compile(r"^u_\w*reset_sync\.")
+# Buffers that OpenROAD's repair commands add, by name
+REPAIR_BUFFER = re.compile(r"^(wire|load_slew|max_length|fanout|split|rebuffer|hold)\d+$")
 FILL = re.compile(r"__fill_\d+$")
 # Nets with more loads than this (resets, scan enable) give no unit to their drivers
 UNIT_FANOUT_LIMIT = 64
@@ -112,15 +121,21 @@ def draw_floorplan(drawing, design, macro_color, keepout_color, label_size):
 # Unit of every standard cell
 # Flat synthesis names only the registers and clock gates after their module. A cell without a unit
 # in its name takes the unit that most of the cells it drives have, or failing that, most of the
-# cells that drive it, repeated until no cell changes.
+# cells that drive it, repeated until no cell changes. Physical cells, the scan enable tree and the
+# reset synchronizers take a kind of their own instead.
 def cell_units(design):
     units = {}
     free = set()
     for name, (master, box) in design.cells.items():
+        physical = PHYSICAL.search(master)
         if CLOCK_TREE_NAMES.search(name) or CLOCK_GATE.search(master):
             units[name] = "clock tree"
-        elif PHYSICAL.search(master) or name.startswith("scan_enable_"):
-            units[name] = "other"
+        elif physical:
+            units[name] = PHYSICAL_KINDS[physical.group(1)]
+        elif name.startswith("scan_enable_"):
+            units[name] = "scan-enable buffers"
+        elif RESET_SYNC.search(name):
+            units[name] = "reset synchronizers"
         else:
             unit = next((unit for unit, prefix in UNIT_PREFIXES if name.startswith(prefix)), None)
             if unit == "lanes":
@@ -161,7 +176,7 @@ def cell_units(design):
             votes = {}
             for name in free:
                 count = collections.Counter(units[other] for other in neighbours[name]
-                                            if units.get(other) not in (None, "other", "clock tree"))
+                                            if units.get(other) not in (None, "clock tree", *NO_UNIT_COLORS))
                 if count:
                     votes[name] = count.most_common(1)[0][0]
             for name, unit in votes.items():
@@ -175,8 +190,9 @@ def cell_units(design):
         before = len(free)
         spread(fanout)
         spread(fanin)
+    # Repair buffers on nets that fan out too far keep no unit
     for name in free:
-        units[name] = "other"
+        units[name] = "repair buffers without a unit" if REPAIR_BUFFER.search(name) else "other"
 
     # Report each unit's cells and their mean place
     counts = collections.Counter(group(unit) for unit in inferred.values())
@@ -187,6 +203,9 @@ def cell_units(design):
         x, y = mean_place(places[unit])
         print("[picture] %-12s %6d cells by name, %6d by connection, centred at (%.0f %.0f) um" % (unit, named[unit], counts[unit], x, y))
     print("[picture] %d cells left without a unit" % len(free))
+    kinds = collections.Counter(units[name] for name in design.cells if units[name] in NO_UNIT_COLORS)
+    for kind in NO_UNIT_COLORS:
+        print("[picture] %-29s %6d cells" % (kind, kinds[kind]))
     return {name: unit for name, unit in units.items() if not name.startswith("port:")}
 
 
@@ -206,7 +225,8 @@ def units_picture(design, png, title):
     counts = collections.Counter(group(unit) for unit in units.values())
 
     # Cells by unit, lanes in shades from lane 0 to lane 9
-    layers = {unit: drawing.style(color) for unit, color in UNIT_COLORS.items() if unit not in ("lanes", "clock tree")}
+    layers = {unit: drawing.style(color) for unit, color in NO_UNIT_COLORS.items()}
+    layers.update({unit: drawing.style(color) for unit, color in UNIT_COLORS.items() if unit not in ("lanes", "clock tree")})
     lane_layers = [drawing.style(color) for color in LANE_COLORS]
     for lane, shapes in enumerate(lane_layers):
         layers["lane %d" % lane] = shapes
@@ -218,6 +238,9 @@ def units_picture(design, png, title):
             drawing.add_legend(None, "lanes 0 to 9, light to dark (%d cells)" % counts[unit], swatch=lane_layers)
         else:
             drawing.add_legend(layers[unit], "%s (%d cells)" % (unit, counts[unit]))
+    for kind in NO_UNIT_COLORS:
+        if counts[kind]:
+            drawing.add_legend(layers[kind], "%s (%d)" % (kind, counts[kind]))
 
     draw_floorplan(drawing, design, 0x404040, 0xe04040, 36.0)
 
