@@ -29,7 +29,7 @@ COMMON := flow/config.tcl flow/open.tcl flow/lfr_engine.sdc $(SRAM_LIBS) $(SRAM_
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
-.PHONY: eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
+.PHONY: clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -167,6 +167,15 @@ $(BUILD)/reports/$(4): $(STAMPS)/$(1).sha
 endef
 $(eval $(call picture,unit_picture,$(STAGE),units,units.png))
 $(eval $(call picture,tree_picture,$(TREE_STAGE),tree,clock_tree.png))
+
+# Clock power estimate on a stage's database, at tt_025C_1v80 (POWER_STAGE=final reads the extraction)
+# ACTIVITY names the workload activity file of an earlier sign-off run, build/signoff/full/activity/activity.tcl.
+POWER_STAGE ?= cts
+ACTIVITY ?=
+# Like the pictures, it never reruns the flow.
+clock_power:
+	@test -f "$(BUILD)/$(POWER_STAGE).odb" || { echo "[make] clock_power needs $(BUILD)/$(POWER_STAGE).odb"; exit 1; }
+	$(call run_stage,clock_power,POWER_STAGE=$(POWER_STAGE) ACTIVITY=$(ACTIVITY) $(OPENROAD_RUN) flow/clock_power.tcl)
 
 # Floorplan and scan targets on a placed database
 # CHECK_BUILD=$(ECO) CHECK_STAGE=final checks the ECO database.

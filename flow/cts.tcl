@@ -98,7 +98,7 @@ set leaf_group_size 16
 set leaf_group_diameter 120.0
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set tree_master [[ord::get_db] findMaster $clock_root_cell]
-set sram_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set sram_leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clock_root_net [$block findNet clk_root]
 
 # Split each clock gate into copies that drive one group of its registers each
@@ -158,18 +158,28 @@ detailed_placement
 
 # Upper tree
 # The leaf drivers are first gathered into bottom groups of at most bottom_fanout within
-# bottom_diameter um, clock gates apart from clock buffers since their delays differ, each driven by a bottom buffer at its centre. A trunk then runs from the root
-# buffer to the centre of the bottom groups, and each level splits the groups in two by count,
-# along the longer side of their box, with a buffer at each half's centre. A half that holds a
-# single group keeps a buffer at its centre on every level below, so that every leaf driver sits
-# the same number of levels below the root. An edge longer than wire_limit, along the path that
-# edge_path gives it, gets repeaters on that path, and
-# the balancing step below makes up for them.
+# bottom_diameter um, clock gates apart from clock buffers since their delays differ, each driven
+# by a bottom buffer at its centre. A trunk then runs from the root buffer to the centre of the
+# bottom groups, and each level splits every node's groups by count, along the longer side of
+# their box, with a buffer at each part's centre. A level splits in four, so that one buffer
+# drives four children and the tree has few levels, where every node's four wires to its
+# children's centres add up to at most star_limit um, and in two where any would not, so that no
+# buffer drives more wire than its slew allows. Since every node of a level splits alike and by
+# count, all groups reach a node of their own within one level of each other, and a part that
+# holds a single group keeps a buffer at its centre on the levels below, so that every leaf
+# driver sits the same number of levels below the root. An edge longer than wire_limit
+# (trunk_limit for the trunk), along the path that edge_path gives it, gets repeaters on that
+# path, and the balancing step below makes up for them.
+# Release 1.0 split every level in two, which gave nine levels and 502 buffers above 836 leaf
+# drivers. In trial t15e a level split in four wherever its nodes spanned up to 2.5 mm, and
+# buffers driving four wires of up to 900 um each reached 0.5 ns of slew and 0.7 ns of delay.
 # Splitting the leaf drivers themselves top down left groups of a few drivers spread over up to
 # 1.2 mm at the deepest levels, whose repeaters made 14 stages.
-set bottom_fanout 8
-set bottom_diameter 200.0
-set wire_limit 500.0
+set bottom_fanout 20
+set bottom_diameter 300.0
+set wire_limit 600.0
+set trunk_limit 700.0
+set star_limit 1200.0
 
 # The path of an edge's wire, kept off the macros
 # Candidates are the straight line, the two L-shaped paths (vertical leg first, horizontal leg
@@ -228,8 +238,20 @@ proc edge_path {x y child_x child_y} {
   lindex $best 2
 }
 
+# Split a part's bottom groups in two or four by count, along the longer side of their box
+proc split_part {part ways} {
+  if {$ways == 1 || [llength $part] < 2} { return [list $part] }
+  set halves [bisect $part]
+  if {$ways == 2} { return $halves }
+  set parts {}
+  foreach half $halves {
+    if {[llength $half] > 1} { lappend parts {*}[bisect $half] } else { lappend parts $half }
+  }
+  return $parts
+}
+
 proc tree_levels {root_net root_x root_y drivers prefix} {
-  global tree_master bottom_fanout bottom_diameter wire_limit
+  global tree_master bottom_fanout bottom_diameter wire_limit trunk_limit star_limit
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set gates {}
   set buffers {}
@@ -242,13 +264,25 @@ proc tree_levels {root_net root_x root_y drivers prefix} {
   }
   set units {}
   foreach group $groups { lappend units [list [llength $units] {*}[group_center $group]] }
-  set nodes [list [list $root_net $root_x $root_y [list $units]]]
+  set nodes [list [list $root_net $root_x $root_y $units]]
   set depth 0
   while 1 {
+    # Split every node's groups in four where all the level's four-way wires stay within star_limit, else in two
+    set ways [expr {$depth == 0 ? 1 : 4}]
+    foreach node $nodes {
+      lassign $node net x y part
+      if {$ways != 4} break
+      set star 0
+      foreach child [split_part $part 4] {
+        lassign [group_center $child] child_x child_y
+        incr star [expr {abs($child_x - $x) + abs($child_y - $y)}]
+      }
+      if {$star > $star_limit * $dbu} { set ways 2 }
+    }
     set edges {}
     foreach node $nodes {
-      lassign $node net x y parts
-      foreach part $parts { lappend edges [list $net $x $y $part {*}[group_center $part]] }
+      lassign $node net x y part
+      foreach child [split_part $part $ways] { lappend edges [list $net $x $y $child {*}[group_center $child]] }
     }
     set longest 0
     set repeaters 0
@@ -260,22 +294,24 @@ proc tree_levels {root_net root_x root_y drivers prefix} {
       set path [edge_path $x $y $child_x $child_y]
       set length [path_length $path]
       set longest [expr {max($longest, $length)}]
-      set repeats [expr {max(0, int(ceil($length / ($wire_limit * $dbu))) - 1)}]
+      set limit [expr {$depth == 0 ? $trunk_limit : $wire_limit}]
+      set repeats [expr {max(0, int(ceil($length / ($limit * $dbu))) - 1)}]
       incr repeaters $repeats
       for {set repeat 1} {$repeat <= $repeats} {incr repeat} {
         set net [new_buffer ${prefix}_${depth}_${index}_repeat_$repeat $tree_master $net \
           {*}[point_along $path [expr {$length * double($repeat) / ($repeats + 1)}]]]
       }
       set net [new_buffer ${prefix}_${depth}_$index $tree_master $net $child_x $child_y]
-      lappend nodes [list $net $child_x $child_y [expr {[llength $part] > 1 ? [bisect $part] : [list $part]}]]
+      lappend nodes [list $net $child_x $child_y $part]
       incr index
     }
-    stage [format "%s level %d: %d buffers, longest edge %.0f um, %d repeaters" $prefix $depth [llength $nodes] [expr {$longest / double($dbu)}] $repeaters]
+    stage [format "%s level %d: %d buffers, split %d ways, longest edge %.0f um, %d repeaters" $prefix $depth [llength $nodes] $ways \
+      [expr {$longest / double($dbu)}] $repeaters]
     incr depth
     if {[llength $nodes] == [llength $groups]} break
   }
   foreach node $nodes {
-    foreach sink [lindex $groups [lindex $node 3 0 0 0]] {
+    foreach sink [lindex $groups [lindex $node 3 0 0]] {
       [lindex $sink 0] disconnect
       [lindex $sink 0] connect [lindex $node 0]
     }
@@ -298,6 +334,77 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 global_connect
 check_supply_pins
+
+# Size each clock cell to its load
+# The tree starts with clkbuf_16 and sdlclkp_4 everywhere, whose internal power is most of the
+# clock's. Walking from the roots down, each cell takes the smallest size of its kind whose worst
+# slow-corner slew at its loads stays within the limit, leaf_slew at register and SRAM clock pins
+# and tree_slew at the inputs of other clock cells. Top down, each cell is sized with its own
+# input slew known, and its loads only get lighter as the cells below shrink. The clock ports'
+# root buffers keep their size. Wires are placement estimates.
+# Sizing from the leaves up to a tree_slew of 0.3 ns (trials t15a and t15b) let each cell's input
+# slew grow as the cell above it shrank, and the tree of mostly clkbuf_2 reached 8.5 to 13.6 ns.
+# Sizing each height to the latest arrival of its largest sizes (trials t15k and t15l) chose the
+# same sizes as the slew alone: the light cells arrive early even at clkbuf_1.
+set leaf_slew 0.15
+set tree_slew 0.20
+set size_kinds {
+  clkbuf {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  sdlclkp {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+}
+proc clock_cell_kind {inst} {
+  if {[regexp {__(clkbuf|sdlclkp)_\d+$} [[$inst getMaster] getName] -> kind]} { return $kind }
+  return ""
+}
+proc clock_output {inst} {
+  $inst findITerm [expr {[clock_cell_kind $inst] eq "sdlclkp" ? "GCLK" : "X"}]
+}
+# Worst slow-corner slew at a cell's loads, and whether any load is a register or an SRAM
+proc worst_load_slew {inst} {
+  set output [clock_output $inst]
+  set worst 0.0
+  set leaf 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    if {[clock_cell_kind [$iterm getInst]] eq ""} { set leaf 1 }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  list $worst $leaf
+}
+proc size_clock_cells {root_nets} {
+  global leaf_slew tree_slew size_kinds
+  # Cells by depth below the roots
+  set order {}
+  set nets $root_nets
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[clock_cell_kind $inst] eq ""} continue
+        lappend order $inst
+        if {[[clock_output $inst] getNet] ne "NULL"} { lappend next [[clock_output $inst] getNet] }
+      }
+    }
+    set nets $next
+  }
+  set sizes {}
+  foreach inst $order {
+    foreach name [dict get $size_kinds [clock_cell_kind $inst]] {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      lassign [worst_load_slew $inst] slew leaf
+      if {$slew <= ($leaf ? $leaf_slew : $tree_slew)} break
+    }
+    dict incr sizes [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+  }
+  stage "clock cells sized to their loads: [join [lmap {name count} [lsort -stride 2 -index 0 $sizes] { format "%d %s" $count $name }] {, }]"
+}
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+size_clock_cells [list $clock_root_net [$block findNet ring_clk_root]]
 
 # Route globally, so that the balancing reads each clock net on its own layers and detours
 # Estimates from placement put every clock wire on met3. In run release-6 they read the long trunk
@@ -497,6 +604,11 @@ proc clock_summary {label} {
   report_clock_latency -digits 3 > [report_file cts_latency_$label.txt]
 }
 clock_summary tree
+# A tree trial stops here, with the tree saved for reading
+if {[info exists ::env(TREE_TRIAL)]} {
+  save_stage cts_tree
+  exit
+}
 estimate_parasitics -placement
 stage [format "after the tree: setup slow %.3f ns (total %.3f), hold fast %.3f ns, hold slow %.3f ns" \
   [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \

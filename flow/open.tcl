@@ -78,7 +78,7 @@ proc read_constraints {{mode flow}} {
 # The scales are the ratios of total wire capacitance and resistance that the kit's maximum and
 # minimum rules give against its nominal rules on the routed database of run release-5, so that
 # repair before routing sees the slow corner's heavier wires.
-proc set_parasitics {} {
+proc set_parasitics {{scales {slow 1.073 1.160 fast 0.898 0.887}}} {
   set layers {
     li1 1.499e-04 7.176e-02
     met1 1.72375e-04 8.929e-04
@@ -87,15 +87,16 @@ proc set_parasitics {} {
     met4 1.48128e-04 1.567e-04
     met5 1.54087e-04 1.781e-05
   }
-  foreach {corner cap_scale res_scale} {slow 1.073 1.160 fast 0.898 0.887} {
+  foreach {corner cap_scale res_scale} $scales {
+    set scene [expr {$corner eq "" ? {} : [list -corner $corner]}]
     foreach {layer cap res} $layers {
-      set_layer_rc -corner $corner -layer $layer -capacitance [expr {$cap * $cap_scale}] -resistance [expr {$res * $res_scale}]
+      set_layer_rc {*}$scene -layer $layer -capacitance [expr {$cap * $cap_scale}] -resistance [expr {$res * $res_scale}]
     }
     foreach {via res} {mcon 9.249146e-3 via 4.5e-3 via2 3.368786e-3 via3 0.376635e-3 via4 0.00580e-3} {
-      set_layer_rc -corner $corner -via $via -resistance $res
+      set_layer_rc {*}$scene -via $via -resistance $res
     }
-    set_wire_rc -corner $corner -signal -layer met2
-    set_wire_rc -corner $corner -clock -layer met3
+    set_wire_rc {*}$scene -signal -layer met2
+    set_wire_rc {*}$scene -clock -layer met3
   }
   set layers "[lindex $::signal_layers 0]-[lindex $::signal_layers end]"
   set_routing_layers -signal $layers -clock $layers

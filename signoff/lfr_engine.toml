@@ -3,6 +3,10 @@
 include = "signoff/lfr_engine.limits.toml"
 design = "design.json"
 
+# Four times each tool's time-out, so that the rtl check's SAT sweep ends before its time-out and
+# fewer of its compare points rest on random runs
+patience = 4
+
 # Build folder, which -D build=FOLDER moves
 [vars]
 build = "build/lfr_engine"

@@ -3,6 +3,10 @@
 include = ["signoff/lfr_engine.limits.toml", "$build/frozen.toml"]
 design = "build/eco/src/design.json"
 
+# Four times each tool's time-out, so that the rtl check's SAT sweep ends before its time-out and
+# fewer of its compare points rest on random runs
+patience = 4
+
 # Build folders of the ECO and of the base it starts from
 [vars]
 build = "build/eco"
