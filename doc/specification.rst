@@ -546,24 +546,31 @@ in the levels below, and no later stage changes it.
      - Cells
      - Rule
    * - Leaf
-     - Clock gates (sdlclkp_4, dlclkp_4), clkbuf_16, clkbuf_8
+     - Clock gates (sdlclkp_2, sdlclkp_4, dlclkp_4), clkbuf_2 to clkbuf_16
      - Each clock gate is copied so that one copy, with the same enable
        and test enable, drives at most 7 registers within 70 um from
        their centre. Free-running registers hang in groups of at most 16
-       within 120 um on a clkbuf_16. Each SRAM clock pin that no gate
-       drives has a clkbuf_8 just outside its edge, and a gate that drives
-       an SRAM clock pin sits just outside that edge
+       within 120 um on a clock buffer. Each SRAM clock pin that no gate
+       drives has a clock buffer just outside its edge, and a gate that
+       drives an SRAM clock pin sits just outside that edge
    * - Bottom
-     - clkbuf_16
-     - At most 8 leaf drivers of one kind within 200 um
+     - clkbuf_2 to clkbuf_16
+     - At most 20 leaf drivers of one kind within 300 um
    * - Upper tree
-     - clkbuf_16
+     - clkbuf_2 to clkbuf_16
      - A trunk from the root buffer to the centre of the bottom buffers,
-       then binary splits by count along the longer side of their box,
-       with every bottom buffer at the same depth. Each edge follows the
-       straight line, an L-shaped path or a path up a channel between
-       bank columns, whichever runs least over the SRAMs and the keep-out;
-       an edge longer than 500 um along that path gets repeaters on it
+       with a repeater every 700 um, then splits by count along the longer
+       side of their box, in four where every node's four wires add up to
+       at most 1,200 um and in two elsewhere, with every bottom buffer at
+       the same depth. Each edge follows the straight line, an L-shaped
+       path or a path up a channel between bank columns, whichever runs
+       least over the SRAMs and the keep-out; an edge longer than 600 um
+       along that path gets repeaters on it
+   * - Sizes
+     - every cell above
+     - From the root down, the smallest size of its kind whose loads see
+       at most 0.20 ns of slew at ss_100C_1v60, and 0.15 ns at register
+       and SRAM clock pins, with wires estimated from placement
    * - Balance
      - clkdlybuf4s50_1, clkdlybuf4s25_1, clkdlybuf4s15_1, clkbuf_1
      - Delay cells ahead of bottom buffers, then ahead of leaf drivers,
@@ -573,14 +580,18 @@ in the levels below, and no later stage changes it.
 
 Gated and free-running registers therefore see the same levels, and the
 SRAM clock pins are timed with their read and write registers. The leaf
-sizes come from the clock-pin slew limit, 150 ps at tt_025C_1v80, which
-the stage holds at about 0.17 ns at ss_100C_1v60 with estimated wires.
+sizes come from the clock-pin slew limit, 150 ps at tt_025C_1v80 (135 ps
+is the project's own target), which the stage holds at about 0.15 ns at
+ss_100C_1v60 with estimated wires. Sizing every cell to its load is what
+keeps the clock network's power within the specification's 18.0 mW on the
+workload: release 1.0 used clkbuf_16 and sdlclkp_4 throughout and read
+25.0 mW (run ``clock-5``).
 The balance reads global routes rather than estimates from placement,
 because a single wire RC for every clock net read the long trunk nets up
 to twice as heavy as the extraction, and the registers balanced on it
 spread over 0.667 ns once extracted (run ``clock-3``).
 Clock nets are routed on met1 to met4 at the default width, like signals,
-because met5 carries the grid, and the 500 um repeater spacing keeps the
+because met5 carries the grid, and the 600 um repeater spacing keeps the
 wire share of a branch's delay small. A non-default rule was not used. The
 SRAMs block met1 and met2 over their whole area and parts of met3 and met4,
 so a trunk edge between the bank rows and the edges of the die takes a bank

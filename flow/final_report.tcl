@@ -44,6 +44,26 @@ foreach pin [concat [sta::all_registers -clock_pins] [get_pins -quiet {*u_macro/
 }
 say [format "clock pins: worst slew %.3f ns at %s" $worst $worst_name]
 
+# Clock cells: worst input slew, delay cells and sizes
+set cell_slews {}
+set kinds {}
+set delay_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {__(clkbuf|clkdlybuf4s\d+|s?dlclkp)_\d+$} $master]} continue
+  set input [$inst findITerm [expr {[regexp {dlclkp} $master] ? "CLK" : "A"}]]
+  if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+  set pin [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"]
+  lappend cell_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  dict incr kinds [string map {sky130_fd_sc_hd__ {}} $master]
+  if {[regexp {clkdlybuf4s} $master] || [string match *_balance_* [$inst getName]]} { incr delay_cells }
+}
+set cell_slews [lsort -real -decreasing -index 0 $cell_slews]
+say [format "clock cells: %d, worst input slew %.3f ns at %s, %d over 0.4 ns" [llength $cell_slews] {*}[lindex $cell_slews 0] \
+  [llength [lmap item $cell_slews { expr {[lindex $item 0] > 0.4 ? 1 : [continue]} }]]]
+say "clock cells by size: [join [lmap {name count} [lsort -stride 2 -index 0 $kinds] { format "%d %s" $count $name }] {, }]"
+say "delay cells (clkdlybuf4s and balancing clkbuf_1): $delay_cells"
+
 # Port registers against the mean arrival
 set register_clock_pins {}
 foreach pin [sta::all_registers -clock_pins] { dict set register_clock_pins [get_full_name $pin] $pin }

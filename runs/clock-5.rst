@@ -162,6 +162,24 @@ spread of leaf arrivals before the first delay cell.
      - 0.412 ns, 2 over 0.4 ns
      - 15.97 mW
 
+Pictures
+--------
+
+The trees of trials ``t15t`` (chosen), ``t15e`` (levels in four over wide
+spans) and ``t15m`` (each node by its own wires), drawn from their
+``cts_tree.odb`` with ``make tree_picture TREE_STAGE=cts_tree``. Every trial
+starts from run ``release-8``'s detailed placement, so the cells by unit are
+those of ``runs/release-8-units.png`` but for the clock cells.
+
+.. image:: clock-5-t15t-clock-tree.png
+   :width: 80%
+
+.. image:: clock-5-t15e-clock-tree.png
+   :width: 80%
+
+.. image:: clock-5-t15m-clock-tree.png
+   :width: 80%
+
 What the trials showed
 ----------------------
 

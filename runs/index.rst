@@ -257,6 +257,15 @@ Records
      - 0 GCells
      - 0 router violations, DRC and LVS clean in both
      - base 79,694 placed cells, ``clk`` spread 0.499 ns; ECO 121 cells added, 12 removed
+   * - ``clock-5``
+     - 0c26a4b tree stage (trials t15a to t15t) on release-8's detailed placement, 4 threads
+     - clock tree stage, global routes
+     - not timed at the trial stage (trial t15t's tree is release-9's: +0.656 flow mode after repair)
+     - 0
+     - +0.095 (release-9's tree stage)
+     - not routed
+     - not routed
+     - sized tree: clock power estimate 15.97 mW against 26.01 mW, ``clk`` 5.012 ns mean, spread 0.277 ns, 264 delay cells against 506
 
 .. toctree::
 
@@ -281,3 +290,4 @@ Records
    clock-4
    eco-trial-6
    release-8
+   clock-5
