@@ -7,7 +7,7 @@ tiles from the sub-aperture decoder on its west edge and sends refocused
 pixels to the image encoder, which abuts its east edge. Its south-east corner
 is left free for the chip's process monitor. You place it with the views that
 ``make views`` writes (the README, section Hand-off views). The figures on
-this page come from run ``release-8`` of the base revision, unless a row says
+this page come from run ``release-9`` (release 1.1) of the base revision, unless a row says
 otherwise.
 
 Two revisions are delivered, the base ``lfr_engine`` and the ECO revision,
@@ -77,13 +77,13 @@ shorter met5 pieces inside the block, which need no connection.
 The static drop limit is 3% a rail (54 mV at 1.80 V), from your supply to
 every cell of the block. The block's drop and the drop of your grid add, so
 the limit is shared between them. With ideal supplies at the strap ends the
-block drops 0.95% (17.2 mV) in run ``release-8``, which leaves your grid
-2.05% (36.8 mV) up to every strap end. That figure rests on the
+block drops 0.86% (15.6 mV) in run ``release-9``, which leaves your grid
+2.14% (38.4 mV) up to every strap end. That figure rests on the
 SRAMs' typical-only power and is an estimate.
 
 Power on the workload (the bench run ``test=workload``, mode ``func``) is
-135.5 mW at tt_025C_1v80 in run ``release-8``, 52.9 mW of it in the SRAMs,
-which is about 75 mA from ``vccd1``. The SRAMs' Liberty gives only typical
+125.2 mW at tt_025C_1v80 in run ``release-9``, 52.9 mW of it in the SRAMs
+and 14.8 mW in the clock network, which is about 70 mA from ``vccd1``. The SRAMs' Liberty gives only typical
 power, to which sign-off adds 3 mW a macro, so the figure is an estimate.
 
 Process monitor keep-out
@@ -132,7 +132,7 @@ Each clock enters through a clkbuf_16 beside its pin, and the block's own
 tree follows. The timing models give its insertion delay from the pin to the
 registers. The table lists the rising edge at the register and SRAM clock
 pins, from ``make final_report`` on the base's final database of run
-``release-8``, one corner a session with that corner's extraction.
+``release-9``, one corner a session with that corner's extraction.
 
 .. list-table:: Clock insertion delay, rising edge, shortest to longest, and mean
    :header-rows: 1
@@ -141,18 +141,18 @@ pins, from ``make final_report`` on the base's final database of run
      - ``clk``
      - ``ring_clk``
    * - ss_100C_1v60
-     - 5.306 to 5.805 ns, mean 5.537 ns
-     - 2.190 to 2.349 ns, mean 2.285 ns
+     - 4.475 to 4.891 ns, mean 4.685 ns
+     - 2.050 to 2.222 ns, mean 2.141 ns
    * - tt_025C_1v80
-     - 2.959 to 3.303 ns, mean 3.112 ns
-     - 1.236 to 1.337 ns, mean 1.293 ns
+     - 2.478 to 2.712 ns, mean 2.606 ns
+     - 1.143 to 1.253 ns, mean 1.199 ns
    * - ff_n40C_1v95
-     - 1.968 to 2.209 ns, mean 2.078 ns
-     - 0.826 to 0.892 ns, mean 0.866 ns
+     - 1.642 to 1.811 ns, mean 1.730 ns
+     - 0.756 to 0.831 ns, mean 0.797 ns
 
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers, and the block holds every register on a port path within 0.5 ns
-of that mean (0.268 ns at ss_100C_1v60 in run ``release-8``). Balance the
+of that mean (0.209 ns at ss_100C_1v60 in run ``release-9``). Balance the
 clock of the decoder's and the encoder's port registers to that mean.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring segment. Either can be
@@ -303,7 +303,7 @@ Every flip-flop is on one of nine chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The flow stitches the chains by placement and lists them, in
 order from ``scan_in``, in ``scan_chains.txt`` in the build folder.
 
-.. list-table:: Scan chains in run ``release-8``
+.. list-table:: Scan chains in run ``release-9``
    :header-rows: 1
 
    * - Chain
@@ -347,7 +347,7 @@ In ``shift`` every clock gate passes its clock and every register reset
 comes straight from ``rst_n`` or ``ring_rst_n``, so hold both resets high
 while you shift. Time scan at the chip on the netlist with the SPEF and
 ``lfr_engine_shift.sdc``, because the timing models cover ``func`` only.
-The shift simulation through all nine chains passed in run ``release-8``
+The shift simulation through all nine chains passed in run ``release-9``
 for both revisions.
 It is two-state and uses SRAM stubs, and capture and ATPG are not covered.
 
