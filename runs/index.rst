@@ -266,6 +266,15 @@ Records
      - not routed
      - not routed
      - sized tree: clock power estimate 15.97 mW against 26.01 mW, ``clk`` 5.012 ns mean, spread 0.277 ns, 264 delay cells against 506
+   * - ``release-9``
+     - 0c26a4b, clean checkout, one start, 12 threads
+     - both revisions signed off, release bars on both
+     - +0.720 base, +0.588 ECO (func, ss_100C_1v60)
+     - 0
+     - +0.076 base, +0.076 ECO
+     - 0 GCells
+     - 0 router violations, DRC and LVS clean in both
+     - clock power 14.84 mW (25.05 in release-8), ``clk`` 4.685 ns mean, spread 0.416 ns, 265 delay cells; ECO 119 cells added
 
 .. toctree::
 
@@ -291,3 +300,4 @@ Records
    eco-trial-6
    release-8
    clock-5
+   release-9
