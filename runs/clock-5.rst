@@ -208,12 +208,17 @@ Targets not met by the tree stage
 ---------------------------------
 
 * ``clk`` mean insertion: the shallowest trees that kept their slews read
-  4.98 ns (``t15o``) against the target of 3.5 ns. The clock enters at the
-  south edge, 1.25 mm from the registers' centre, and the sinks near the
-  bank rows lie up to 1 mm further out; at 0.35 to 0.45 ns a stage, the 11
-  stages from the port to the registers' latest leaf take about 5 ns.
-* Delay cells: 249 in ``t15o`` against the target of 60. The bare tree
-  spreads 0.86 ns, from nodes that differ in load.
+  4.98 to 5.01 ns at this stage (``t15o``, ``t15t``) against the target of
+  3.5 ns, and the chosen tree reads 4.685 ns routed and extracted (run
+  ``release-9``). The clock enters at the south edge, 1.25 mm from the
+  registers' centre, and the sinks near the bank rows lie up to 1 mm
+  further out; at 0.35 to 0.45 ns a stage, the 11 stages from the port to
+  the latest leaf take about 5 ns. Splitting in four over wider spans
+  (``t15e``) saved 0.3 ns but drove too much wire from one buffer.
+* Delay cells: 264 in ``t15t`` (265 routed) against the target of 60. The
+  bare tree spreads about 1 ns, from nodes that differ in load, and neither
+  sizing (``t15k``, ``t15l``) nor cells placed higher in the tree
+  (``t15g`` to ``t15l``) evened it out with fewer cells.
 
-The release run built the tree of the trial chosen here; its figures on
-the routed, extracted layout are in ``runs/release-9.rst``.
+The release run built the tree of trial ``t15t``; its figures on the
+routed, extracted layout are in ``runs/release-9.rst``.
