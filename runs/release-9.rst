@@ -292,6 +292,18 @@ its random runs (847 in release 1.0), with no difference from the RTL.
 Release bars
 ------------
 
-``make -j2 release`` started at 14:18 UTC in the same checkout; its
-verdicts were not in when this record was first committed, and follow
-here once they are.
+``make -j2 release`` ran from 14:18 to 15:11 UTC in the same checkout,
+on the same builds, against the figures that the recorded run wrote::
+
+    PASS  drc          3 of 3 items passed, 3117 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lfr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 3090 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lfr_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The clone's ``signoff/pending`` was empty, as at commit 0c26a4b. The two
+rows that this release adds there afterwards, ``tree:insertion`` and
+``tree:delay_cells``, are the project's own, which the sign-off command
+does not judge.
