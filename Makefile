@@ -6,7 +6,17 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 THREADS ?= 8
+# VARIANT=compact builds the derivative lfr_engine_compact, with the settings in flow/lfr_engine_compact.tcl
+VARIANT ?=
+ifeq ($(VARIANT),)
 BUILD ?= build/lfr_engine
+CONFIG := signoff/lfr_engine.toml
+else
+BUILD ?= build/lfr_engine_$(VARIANT)
+CONFIG := signoff/lfr_engine_$(VARIANT).toml
+VARIANT_SETTINGS := flow/lfr_engine_$(VARIANT).tcl
+export FLOW_VARIANT := $(VARIANT)
+endif
 COPIES ?= build/flow
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -25,11 +35,11 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach name,$(SRAMS),$(COPIES)/lib/$(name)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach name,$(SRAMS),$(COPIES)/lef/$(name).lef)
-COMMON := flow/config.tcl flow/open.tcl flow/lfr_engine.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+COMMON := flow/config.tcl $(VARIANT_SETTINGS) flow/open.tcl flow/lfr_engine.sdc $(SRAM_LIBS) $(SRAM_LEFS)
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
-.PHONY: clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
+.PHONY: ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -91,7 +101,7 @@ $(eval $(call physical_stage,macros,$(BUILD)/floorplan.odb))
 $(eval $(call physical_stage,pins,$(BUILD)/macros.odb))
 $(eval $(call physical_stage,pdn,$(BUILD)/pins.odb))
 $(eval $(call physical_stage,scan,$(BUILD)/pdn.odb))
-$(eval $(call physical_stage,place,$(BUILD)/scan.odb))
+$(eval $(call physical_stage,place,$(BUILD)/scan.odb flow/guidance.tcl))
 # Scan chains, stitched by placement
 chains: $(BUILD)/chains.odb
 $(STAMPS)/chains.sha: $(BUILD)/place.odb flow/scan_chains.tcl $(COMMON) FORCE
@@ -184,14 +194,26 @@ CHECK_STAGE ?= detail_place
 check_floorplan: $(CHECK_BUILD)/$(CHECK_STAGE).odb
 	$(call run_stage,check_floorplan,BUILD_DIR=$(CHECK_BUILD) STAGE=$(CHECK_STAGE) $(OPENROAD_RUN) scripts/check_floorplan.tcl,$(CHECK_BUILD))
 
-# Continuous integration: the flow through global placement and its checks
-ci:
+# Continuous integration: the function checks, and the flow through global placement and its checks
+# for the base and the derivative side by side, each flow on CI_THREADS threads
+# The kit's copies are made first, since both flows read them.
+CI_THREADS ?= 7
+ci: copies
+	@$(MAKE) -k -j3 ci_function ci_base ci_compact THREADS=$(CI_THREADS) || { echo "[make] ci failed"; exit 1; }
+	@echo "[make] ci passed"
+ci_function:
 	signoff run signoff/lfr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	scripts/xcheck.sh
 	scripts/xcheck.sh --bench ready_edge
+ci_base:
 	$(MAKE) chains
 	$(MAKE) check_floorplan CHECK_STAGE=chains
 	signoff run signoff/lfr_engine.toml --early $(BUILD)/chains.odb --out build/signoff/ci_early
+ci_compact:
+	signoff run signoff/lfr_engine_compact.toml --only lock --out build/signoff/ci_compact_lock
+	$(MAKE) VARIANT=compact chains
+	$(MAKE) VARIANT=compact check_floorplan CHECK_STAGE=chains
+	signoff run signoff/lfr_engine_compact.toml --early build/lfr_engine_compact/chains.odb --out build/signoff/ci_compact_early
 
 # Parasitics of a final database at each corner, for the views and the ECO's timing
 # The arguments are the build folder and its stamps.
@@ -276,7 +298,7 @@ endef
 SIGNOFF_OUT ?= build/signoff/full
 signoff_base: $(BUILD)/final.gds $(VIEWS)/manifest.txt $(BUILD)/reports/final_report.txt $(BUILD)/reports/layout_final.png
 	@failed=""; \
-	  signoff run signoff/lfr_engine.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	  signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	  $(call own_checks,$(RTL),$(BUILD)); \
 	  if [ -n "$$failed" ]; then echo "[make] signoff_base failed:$$failed"; exit 1; fi; \
 	  echo "[make] signoff_base passed"
@@ -314,6 +336,11 @@ $(ECO_SRC)/design.json: design.json $(RTL) $(ECO_PATCHES) $(wildcard tb/* model/
 # Functional ECO: the patched RTL synthesized, and its cones patched into the final database
 # The stage keeps the base placement and clock tree, and is judged by signoff/lfr_engine_eco.toml.
 ECO ?= build/eco
+ifneq ($(VARIANT),)
+ifneq ($(filter eco% signoff signoff_eco release release_eco,$(MAKECMDGOALS)),)
+$(error VARIANT=$(VARIANT) builds the derivative, which does not carry the late change)
+endif
+endif
 ECO_STAMPS := $(ECO)/stamps
 ifeq ($(abspath $(BUILD)),$(abspath $(ECO)))
 $(error BUILD is the ECO's folder, whose database only the ECO stage writes: use eco_gds, eco_views and signoff_eco)
@@ -377,12 +404,20 @@ signoff_eco: $(ECO)/frozen.toml $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO
 
 # Release bars on both revisions, against the figures in runs/signoff.csv
 release_base: $(BUILD)/final.gds $(VIEWS)/manifest.txt $(BUILD)/reports/final_report.txt
-	signoff run signoff/lfr_engine.toml --release --out build/signoff/release_base
+	signoff run $(CONFIG) --release --out build/signoff/release_$(or $(VARIANT),base)
 release_eco: $(ECO)/frozen.toml $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_report.txt $(ECO_SRC)/design.json
 	signoff run signoff/lfr_engine_eco.toml -D build=$(ECO) -D base=$(BUILD) --release --out build/signoff/release_eco
 release:
 	@$(MAKE) -k release_base release_eco || { echo "[make] release failed for at least one revision"; exit 1; }
 	@echo "[make] release bars passed for both revisions"
+
+# Compact derivative: the base's stages with VARIANT=compact in build/lfr_engine_compact, its
+# sign-off on signoff/lfr_engine_compact.toml with the project's own checks, and its release bars
+# make signoff and make release stay the base's and the ECO revision's.
+signoff_compact:
+	@$(MAKE) VARIANT=compact signoff_base SIGNOFF_OUT=build/signoff/compact
+release_compact:
+	@$(MAKE) VARIANT=compact release_base
 
 clean:
 	rm -rf $(BUILD)

@@ -880,3 +880,160 @@ at N = 1.
 These checks ran the signoff design and bench checks on RTL only. Gate-level
 runs, coverage and mutants of the ECO revision belong to its own sign-off
 configuration.
+
+Compact derivative
+------------------
+
+``lfr_engine_compact`` puts the frozen base RTL, its ``design.json``, the
+same constraints, modes, clocks and ports into a slot 23% smaller than the
+base outline, for a later chip. It does not carry the late change. It is
+not a deliverable of the statement of work and changes none of its targets,
+so the base and the ECO revision keep their outline and ``make signoff``.
+Every limit of the base holds for the derivative, except the outline, which
+is a die of at most 5.50 mm2.
+
+Outline
+^^^^^^^
+
+The same utilization rule at 60% on the frozen netlist gives
+
+    (373,875 + 2,657,733) um2 / 0.60 = 5.05 mm2 of core less keep-out
+
+and, with the keep-out at 6% of the core, a core of 5.375 mm2. The core
+keeps the base's width and takes the height that the rule leaves.
+
+.. list-table:: Outline of the derivative against the base
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+     - Base
+   * - Core
+     - 3349.26 x 1604.80 um (590 rows), 2.09:1
+     - 3349.26 x 2094.40 um, 1.60:1
+   * - Die
+     - 3368.58 x 1626.56 um, 5,479,197 um2
+     - 3368.58 x 2116.16 um, 7,128,454 um2
+   * - Keep-out
+     - 316.48 x 1019.52 um from (3042.44, 10.88)
+     - 316.48 x 1329.60 um from (3042.44, 10.88)
+   * - Utilization by the rule
+     - 60.0% on the frozen netlist, 60.1% on the synthesized one
+     - 46.0%
+
+The die is 23.1% smaller than the base's. The utilization is taken on the
+frozen netlist, as for the base, and the synthesized netlist that the flow
+places gives 60.1%. The keep-out stays 6% of the core, so it is 23% smaller
+than the base's. A monitor of the base's size would not fit the derivative
+at 60%, since a core tall enough for it makes a die of 5.58 mm2.
+
+Aspect
+^^^^^^
+
+Four bank columns with five 60 um channels span 3032.4 um. The keep-out can
+sit east of them only in a core at least 3032.4 / 0.94 = 3226 um wide
+(1.94:1), where it fills the whole east edge. The output pins need room
+above it, about 360 um with the FIFO beside them, so the base arrangement
+needs 2.0:1 to 2.1:1. Nearer 1.6:1 (2933 x 1833 um) the two rows of four do
+not fit at all, and at least one tile bank has to leave the rows. Its read
+edge then faces no band, and its read data and the advance decision's
+address must cross another bank row or the keep-out. The derivative keeps
+the base arrangement.
+
+Within 2.0:1 to 2.1:1 the choice moves little. A core 3278 um wide (2.0:1)
+raises the band by 35 um, narrows the keep-out to 246 um and leaves 328 um
+north of it, still room for the 26 output pins at a closer pitch. The base's
+width (2.09:1) is chosen because it keeps every bank column, channel, south
+pin and the clock entry at the base's x, so the tree, scan and pin scripts
+see the base's columns, and it leaves 585 um north of the keep-out for the
+output FIFO. Arrangements with rotated SRAMs, or with three banks in a row,
+were not evaluated.
+
+Macros and band
+^^^^^^^^^^^^^^^
+
+.. list-table:: Floor plan of the derivative
+   :header-rows: 1
+
+   * - Item
+     - Placement
+   * - Tile banks
+     - As in the base, two rows of four at the same x, bottom row at
+       y = 73.16 um, top row at y = 1135.76 um
+   * - Central band
+     - 646.06 um high, from y = 489.70 to 1135.76 um
+   * - Depth banks
+     - Side by side in the band, each centred in front of the read edge of
+       column 2 (bank 0, R0) and column 3 (bank 1, MY), at y = 609.70 um.
+       Strips of 120.00 um below and 128.56 um above them, and a 263.32 um
+       channel between them
+   * - Lanes
+     - In the band west of the depth banks, 1587.9 um long
+   * - Keep-out
+     - South-east corner, 316.48 x 1019.52 um, placement blockage and met1
+       to met3 routing blockage to the die edge
+   * - Output FIFO
+     - In the strip north of the keep-out, 316.48 x 585.28 um, by the
+       output pins
+   * - Pins
+     - By the base's rules. View stream west, 600 um about the die's
+       middle (513.3 to 1113.3 um), output link east from 60 um above the
+       keep-out (1090.4 to 1390.4 um), ring, scan, ``clk`` and ``rst_n``
+       south at the base's x
+
+Stacked depth banks need 2 x 397.5 + 3 x 60 = 975 um, more than the band,
+so they stand side by side. Each faces its read data (``dout1``, ``clk1``,
+``addr1[0]``) north and its write data, mask and clock (``din0``,
+``wmask0``, ``clk0``) and ``addr1[7:4]`` south. The mirror puts
+``addr1[3:1]`` and ``csb1`` of both into the channel between them, and the
+write controls (``addr0``, ``csb0``, ``web0``) face west on bank 0 and east
+on bank 1. The depth select reads north of the banks and writes south of
+them, so its read-modify-write loop runs about 880 um round a bank.
+
+The SRAMs block met1 to met4, so every wire between the lanes, west of the
+depth banks, and the east end of the band runs in the two strips: the read
+data of columns 2 and 3 (128 bits) west to the row selectors, the lanes'
+results east to the depth select, and the advance decision's address to the
+read-address channel of columns 2 and 3. The strips hold 365 met3 tracks
+across the 1,223 um that the depth banks span, beside the read registers of
+columns 2 and 3 and the depth select. Global route judges them, with the
+congestion in the strips and the worst paths of the read registers and the
+depth select.
+
+The clock enters as in the base, through a clkbuf_16 beside ``clk`` in the
+channel between columns 1 and 2. The band's centre line is 251 um lower
+than the base's, so the trunk up that channel is shorter. ``ring_clk``
+enters beside its pin in the channel between columns 0 and 1. Both trees,
+the scan chains and the port registers are built again on the derivative's
+placement by the base's scripts.
+
+Power grid
+^^^^^^^^^^
+
+The grid is the base's, met1 rails, met4 straps of 1.6 um at 54.28 um and
+met5 straps across the die at 180 um, fed at their west and east ends. The
+derivative has nine met5 straps of ``vssd1`` and eight of ``vccd1``,
+against twelve of each in the base. The band carries most of the logic's
+current, and it lies under four ``vccd1`` straps and three ``vssd1``
+straps. The release-9 workload draws 125 mW, 53 mW of it in the SRAMs and
+72 mW (40 mA) in the logic and the clock. A strap fed at both ends and
+loaded evenly along its length drops I x R / 8 at its middle. At 5 um a
+strap of 3368.6 um is 19.2 ohm at 0.0285 ohm a square, and 40 mA over
+three straps gives 32 mV, well over half of the 54 mV budget before met4,
+the vias and the rails. At 8 um the strap is 12.0 ohm and drops 20 mV, or
+about 23 mV with the load in the band's west half, where the lanes sit.
+That leaves 31 mV for met4, the vias and the rails, twice what the base's
+whole grid drops in run ``release-9`` (15.6 mV). The derivative's met5
+straps are 8.0 um wide, which the chip's grid must match at the
+derivative's slot. Their feed points are listed in the
+derivative's sign-off configuration, from ``make power_sources
+VARIANT=compact``.
+
+Build
+^^^^^
+
+The derivative is built by the base's flow with ``VARIANT=compact``, which
+reads ``flow/lfr_engine_compact.tcl`` after the flow's settings and builds
+in ``build/lfr_engine_compact``. ``make signoff_compact`` builds it to GDS
+and runs ``signoff/lfr_engine_compact.toml`` with the project's own checks,
+and ``make release_compact`` applies the release bars.

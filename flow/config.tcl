@@ -59,6 +59,9 @@ set gcell_size 6.9
 # SRAM top edges sit this far above a GCell line, just below the next one
 set sram_top_offset 6.7
 set signal_layers {met1 met2 met3 met4}
+# Depth banks stacked in the band in front of the east column, read edges facing each other
+set depth_arrangement stacked
+set depth_orientations {R0 MX}
 set keepout_routing_layers {met1 met2 met3}
 
 # Taps and power grid
@@ -72,6 +75,9 @@ set met5_pitch 180.0
 set power_net vccd1
 set ground_net vssd1
 
+# Sign-off configuration whose supply feed points the floorplan check reads
+set signoff_config signoff/lfr_engine.toml
+
 # Scan
 set scan_max_chains 8
 
@@ -79,6 +85,7 @@ set scan_max_chains 8
 set place_density 0.55
 set place_padding 1
 set channel_mouth 30.0
+set unit_seeds 0
 
 # Clock tree
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
@@ -93,3 +100,9 @@ set slew_margin 20
 set cap_margin 20
 set setup_margin 0.05
 set max_wire_length 800
+
+# Settings of a derivative
+# FLOW_VARIANT=NAME reads flow/lfr_engine_NAME.tcl, which overrides settings above.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source flow/lfr_engine_$::env(FLOW_VARIANT).tcl
+}

@@ -76,13 +76,27 @@ dict for {number inst} $tile_banks {
 
 # Depth banks
 # Stacked in the band in front of the east column's read edge, each 60 um from its bank row, with
-# read edges facing each other so that the depth select sits between them.
-set east_center [expr {$core_x0 + $channel + 3 * ($tile_width + $channel) + $tile_width / 2.0}]
-set depth_x [expr {$east_center - $depth_width / 2.0}]
+# read edges facing each other so that the depth select sits between them. A band too low for that
+# takes them side by side in front of the read edges of columns 2 and 3, mirrored so that their
+# read-address sides face the channel between them.
 set band_y0 [expr {$bottom_y + $tile_height}]
 set band_y1 $top_y
-place_bank [dict get $depth_banks 0] $depth_x [grid_bottom [expr {$band_y0 + $channel}] $depth_height up] R0
-place_bank [dict get $depth_banks 1] $depth_x [grid_bottom [expr {$band_y1 - $channel - $depth_height}] $depth_height down] MX
+lassign $depth_orientations depth_orient_0 depth_orient_1
+if {$depth_arrangement eq "stacked"} {
+  set east_center [expr {$core_x0 + $channel + 3 * ($tile_width + $channel) + $tile_width / 2.0}]
+  set depth_x [expr {$east_center - $depth_width / 2.0}]
+  place_bank [dict get $depth_banks 0] $depth_x [grid_bottom [expr {$band_y0 + $channel}] $depth_height up] $depth_orient_0
+  place_bank [dict get $depth_banks 1] $depth_x [grid_bottom [expr {$band_y1 - $channel - $depth_height}] $depth_height down] $depth_orient_1
+} elseif {$depth_arrangement eq "side_by_side"} {
+  set depth_y [grid_bottom [expr {($band_y0 + $band_y1 - $depth_height) / 2.0}] $depth_height down]
+  foreach number {0 1} column {2 3} orient [list $depth_orient_0 $depth_orient_1] {
+    set center [expr {$core_x0 + $channel + $column * ($tile_width + $channel) + $tile_width / 2.0}]
+    place_bank [dict get $depth_banks $number] [expr {$center - $depth_width / 2.0}] $depth_y $orient
+  }
+  stage [format "depth banks %.2f um above and %.2f um below" [expr {$band_y1 - $depth_y - $depth_height}] [expr {$depth_y - $band_y0}]]
+} else {
+  error "unknown depth arrangement $depth_arrangement"
+}
 stage [format "central band %.2f um high" [expr {$band_y1 - $band_y0}]]
 
 check_macros

@@ -11,9 +11,16 @@ set block [ord::get_db_block]
 set_placement_padding -global -left $place_padding -right $place_padding
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# Start units where the data flow puts them
+set start_options {}
+if {$unit_seeds} {
+  source flow/guidance.tcl
+  set start_options -skip_initial_place
+}
+
 # Place for timing
 stage "timing-driven placement at density $place_density"
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$start_options
 
 check_macros
 

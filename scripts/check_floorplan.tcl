@@ -8,7 +8,7 @@ foreach lef $sram_lefs { read_lef $lef }
 read_db $build_dir/$stage_name.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-puts "\[check_floorplan\] $build_dir/$stage_name.odb"
+puts "\[check_floorplan\] $build_dir/$stage_name.odb against the settings of $signoff_config"
 
 set failures 0
 proc check {name passed detail} {
@@ -77,7 +77,14 @@ foreach inst [$block getInsts] {
 }
 puts [format "\[check_floorplan\]      utilisation_pct %.1f%% (cells, taps and macros of this database without fill, over the whole core, as sign-off counts)" [expr {100.0 * $placed_area / $core_area}]]
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-check aspect_ratio [near $aspect $aspect_ratio 0.1] [format "%.2f (target %.1f)" $aspect $aspect_ratio]
+check aspect_ratio [near $aspect $aspect_ratio 0.1] [format "%.2f (target %.2f)" $aspect $aspect_ratio]
+
+# Outline of the settings
+lassign $frozen_core_size core_width core_height
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+check outline [expr {[near [expr {$core_x1 - $core_x0}] $core_width $site_width] && [near [expr {$core_y1 - $core_y0}] $core_height $row_height]}] \
+  [format "core %.2f x %.2f um (settings %.2f x %.2f), die %.2f x %.2f um, %.0f um2" \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_width $core_height [um [$die dx]] [um [$die dy]] $die_area]
 
 # Pins
 proc pin_side {bterm} {
@@ -134,7 +141,7 @@ foreach inst [$block getInsts] {
     dict set tiles $number $inst
   } elseif {$master eq $depth_sram} {
     set number [bank_number $inst depth]
-    set expected [expr {$number == 0 ? "R0" : "MX"}]
+    set expected [lindex $depth_orientations $number]
     dict set depths $number $inst
   } else {
     continue
@@ -142,7 +149,7 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] ne $expected} { lappend orient_errors "[$inst getName] [$inst getOrient], not $expected" }
 }
 check macro_count [expr {[dict size $tiles] == 8 && [dict size $depths] == 2}] "[dict size $tiles] tile banks, [dict size $depths] depth banks"
-check macro_orientation [expr {[llength $orient_errors] == 0}] [expr {[llength $orient_errors] ? [join $orient_errors ", "] : "bottom row R0 MY R0 MY, top row MX R180 MX R180, depth banks R0 and MX"}]
+check macro_orientation [expr {[llength $orient_errors] == 0}] [expr {[llength $orient_errors] ? [join $orient_errors ", "] : "bottom row R0 MY R0 MY, top row MX R180 MX R180, depth banks [join $depth_orientations { and }]"}]
 
 # Channels between macros and to the core edges
 set macros [concat [dict values $tiles] [dict values $depths]]
@@ -166,9 +173,21 @@ foreach inst $macros {
 set east_gap [expr {$keepout_x0 - [um [[[dict get $tiles 3] getBBox] xMax]]}]
 if {$east_gap < $narrowest} { set narrowest $east_gap; set narrowest_pair "east column to the keep-out" }
 check macro_channels [expr {$narrowest >= $channel - 0.001}] [format "narrowest %.2f um (%s), at least %.0f um" $narrowest $narrowest_pair $channel]
-set depth_box [[dict get $depths 0] getBBox]
-set east_box [[dict get $tiles 3] getBBox]
-check depth_banks_east [expr {[$depth_box xMin] >= [$east_box xMin] && [$depth_box xMax] <= [$east_box xMax]}] "depth banks in front of the east column"
+# Depth banks in the band, in front of the east column or, side by side, of columns 2 and 3
+set bottom_box [[dict get $tiles 3] getBBox]
+set top_box [[dict get $tiles 7] getBBox]
+set misplaced {}
+foreach number {0 1} {
+  set depth_box [[dict get $depths $number] getBBox]
+  set column [expr {$depth_arrangement eq "stacked" ? 3 : $number + 2}]
+  set column_box [[dict get $tiles $column] getBBox]
+  if {[$depth_box xMin] < [$column_box xMin] || [$depth_box xMax] > [$column_box xMax] ||
+      [$depth_box yMin] < [$bottom_box yMax] || [$depth_box yMax] > [$top_box yMin]} {
+    lappend misplaced "depth bank $number outside the band in front of column $column"
+  }
+}
+check depth_banks [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join $misplaced ", "] : "$depth_arrangement in the band, in front of [expr {$depth_arrangement eq "stacked" ? "the east column" : "columns 2 and 3"}]"}]
 set off_grid {}
 foreach inst $macros {
   set top [um [[$inst getBBox] yMax]]
@@ -191,7 +210,7 @@ check routing_layers [expr {$signal_layers eq {met1 met2 met3 met4}}] "signal la
 
 # Supply feed points of the sign-off configuration
 # Each full-length met5 strap must be fed at both ends, and every point must lie on a strap of its net.
-set handle [open signoff/lfr_engine.toml]
+set handle [open $signoff_config]
 set configuration [read $handle]
 close $handle
 set die_x1 [um [$die xMax]]
