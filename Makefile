@@ -345,7 +345,7 @@ $(ECO)/frozen.toml: $(ECO)/final.odb flow/frozen_exceptions.py
 
 # The advance decision's slack in both revisions, each with its own extracted wires
 ADVANCE_REPORTS := $(BUILD)/reports/advance_path.txt $(ECO)/reports/advance_path.txt
-$(ADVANCE_REPORTS) &: $(BUILD)/final_slow.spef $(ECO)/final_slow.spef flow/eco_timing.tcl flow/advance.tcl
+$(ADVANCE_REPORTS) &: $(BUILD)/final_slow.spef $(ECO)/final_slow.spef flow/eco_timing.tcl flow/advance.tcl flow/corner.tcl
 	$(call run_stage,timing_base,TIMING_DIR=$(BUILD) $(OPENROAD_RUN) flow/eco_timing.tcl,$(ECO))
 	$(call run_stage,timing_eco,TIMING_DIR=$(ECO) $(OPENROAD_RUN) flow/eco_timing.tcl,$(ECO))
 eco_change: $(ECO)/final.odb $(ECO)/frozen.toml $(ADVANCE_REPORTS)
