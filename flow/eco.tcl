@@ -3,6 +3,7 @@
 
 source flow/open.tcl
 source flow/groups.tcl
+source flow/antennas.tcl
 load_stage route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -232,13 +233,9 @@ if {[sta::worst_slack -max] < $setup_margin_eco || [sta::worst_slack -min] < $ho
   detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
 
   # Rerouted nets can break the antenna rule again
-  for {set round 1} {$round <= 2} {incr round} {
-    set antennas [check_antennas -report_file [report_file eco_antennas_$round.txt]]
-    stage "antenna check $round: $antennas nets break the rule"
-    if {$antennas == 0} break
-    repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-    detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
-  }
+  # In run release-9 the second of two checks found 2 nets, whose repair was routed and not checked.
+  antenna_rounds 4 [report_file eco_antennas_%d.txt] repair_every_antenna \
+    {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1}
 
   # Fill the rows again
   filler_placement $fill_cells
