@@ -113,7 +113,7 @@ $(eval $(call physical_stage,global_route,$(BUILD)/cts.odb))
 
 # Detailed route and fill
 detail_route: $(BUILD)/route.odb
-$(STAMPS)/detail_route.sha: $(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON) FORCE
+$(STAMPS)/detail_route.sha: $(BUILD)/global_route.odb flow/detail_route.tcl flow/antennas.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(BUILD)/route.odb: $(STAMPS)/detail_route.sha
 	$(call run_stage,detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)

@@ -1,6 +1,7 @@
 # Detailed routing
 
 source flow/open.tcl
+source flow/antennas.tcl
 load_stage global_route
 set block [ord::get_db_block]
 
@@ -11,15 +12,8 @@ stage "detailed routing on $layers with $threads threads"
 detailed_route -output_drc [report_file detail_route_drc.rpt] -verbose 1
 
 # Repair antennas that the final wires still break, and route the diodes in
-for {set round 1} {$round <= 2} {incr round} {
-  set antennas [check_antennas -report_file [report_file detail_route_antennas_$round.txt]]
-  stage "antenna check $round: $antennas nets break the rule"
-  if {$antennas == 0} break
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-  detailed_route -output_drc [report_file detail_route_drc.rpt] -verbose 1
-}
-set antennas [check_antennas -report_file [report_file detail_route_antennas.txt]]
-stage "final antenna check: $antennas nets break the rule"
+antenna_rounds 4 [report_file detail_route_antennas_%d.txt] repair_every_antenna \
+  {detailed_route -output_drc [report_file detail_route_drc.rpt] -verbose 1}
 
 # Count the router's markers
 set violations 0

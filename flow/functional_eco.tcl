@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/advance.tcl
+source flow/antennas.tcl
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco"}]
 set new_netlist $eco_dir/synth.v
 set cell_limit 150
@@ -818,18 +819,15 @@ repair_antennas_of [dict keys $touched]
 detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
 
 # Repair what the detailed routes still break, with another detailed route
-for {set round 1} {$round <= 3} {incr round} {
-  set report [eco_report functional_eco_antennas_$round.txt]
-  set antennas [check_antennas -report_file $report]
-  stage "antenna check $round: $antennas nets break the rule"
-  if {$antennas == 0} break
+# The nets to repair are the ones that the round's check reports.
+proc repair_reported_antennas {report} {
   set handle [open $report]
   set violating [regsub -all {Net: } [join [regexp -all -inline -line {^Net: \S+} [read $handle]]] {}]
   close $handle
   repair_antennas_of $violating
-  detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
 }
-if {$antennas > 0} { error "$antennas nets still break the antenna rule" }
+antenna_rounds 4 [eco_report functional_eco_antennas_%d.txt] repair_reported_antennas \
+  {detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1}
 
 # Fill the freed sites again
 filler_placement $fill_cells
