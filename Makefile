@@ -123,14 +123,14 @@ $(eval $(call physical_stage,global_route,$(BUILD)/cts.odb))
 
 # Detailed route and fill
 detail_route: $(BUILD)/route.odb
-$(STAMPS)/detail_route.sha: $(BUILD)/global_route.odb flow/detail_route.tcl $(COMMON) FORCE
+$(STAMPS)/detail_route.sha: $(BUILD)/global_route.odb flow/detail_route.tcl flow/antennas.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(BUILD)/route.odb: $(STAMPS)/detail_route.sha
 	$(call run_stage,detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)
 
 # Timing ECO on the routed database, to the final database and its DEF
 eco: $(BUILD)/final.odb
-$(STAMPS)/eco.sha: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl $(COMMON) FORCE
+$(STAMPS)/eco.sha: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/antennas.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(BUILD)/final.odb: $(STAMPS)/eco.sha
 	$(call run_stage,extract,STAGE=route $(OPENROAD_RUN) flow/extract.tcl)
@@ -356,7 +356,7 @@ $(ECO)/synth.v: $(ECO_STAMPS)/synth.sha
 # The ECO stage on the base's final database and its extracted wires
 # The timing ECO of the base flow then repairs slew and timing on the revision's extracted wires.
 $(ECO_STAMPS)/change.sha: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/scan_chains.txt $(ECO)/synth.v \
-  flow/functional_eco.tcl flow/eco_patch.py flow/advance.tcl flow/extract.tcl flow/eco.tcl flow/groups.tcl $(COMMON) FORCE
+  flow/functional_eco.tcl flow/eco_patch.py flow/advance.tcl flow/extract.tcl flow/eco.tcl flow/antennas.tcl flow/groups.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(ECO)/final.odb: $(ECO_STAMPS)/change.sha
 	$(call run_stage,functional_eco,ECO_DIR=$(ECO) $(OPENROAD_RUN) flow/functional_eco.tcl,$(ECO))
@@ -372,7 +372,7 @@ $(ECO)/frozen.toml: $(ECO)/final.odb flow/frozen_exceptions.py
 
 # The advance decision's slack in both revisions, each with its own extracted wires
 ADVANCE_REPORTS := $(BUILD)/reports/advance_path.txt $(ECO)/reports/advance_path.txt
-$(ADVANCE_REPORTS) &: $(BUILD)/final_slow.spef $(ECO)/final_slow.spef flow/eco_timing.tcl flow/advance.tcl
+$(ADVANCE_REPORTS) &: $(BUILD)/final_slow.spef $(ECO)/final_slow.spef flow/eco_timing.tcl flow/advance.tcl flow/corner.tcl
 	$(call run_stage,timing_base,TIMING_DIR=$(BUILD) $(OPENROAD_RUN) flow/eco_timing.tcl,$(ECO))
 	$(call run_stage,timing_eco,TIMING_DIR=$(ECO) $(OPENROAD_RUN) flow/eco_timing.tcl,$(ECO))
 eco_change: $(ECO)/final.odb $(ECO)/frozen.toml $(ADVANCE_REPORTS)
