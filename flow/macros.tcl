@@ -77,8 +77,8 @@ dict for {number inst} $tile_banks {
 # Depth banks
 # Stacked in the band in front of the east column's read edge, each 60 um from its bank row, with
 # read edges facing each other so that the depth select sits between them. A band too low for that
-# takes them side by side in front of the read edges of columns 2 and 3, mirrored so that their
-# read-address sides face the channel between them.
+# takes them side by side at its east end, the east one flush with the east column's east edge and
+# a channel between them, mirrored so that their read-address sides face that channel.
 set band_y0 [expr {$bottom_y + $tile_height}]
 set band_y1 $top_y
 lassign $depth_orientations depth_orient_0 depth_orient_1
@@ -89,11 +89,21 @@ if {$depth_arrangement eq "stacked"} {
   place_bank [dict get $depth_banks 1] $depth_x [grid_bottom [expr {$band_y1 - $channel - $depth_height}] $depth_height down] $depth_orient_1
 } elseif {$depth_arrangement eq "side_by_side"} {
   set depth_y [grid_bottom [expr {($band_y0 + $band_y1 - $depth_height) / 2.0}] $depth_height down]
-  foreach number {0 1} column {2 3} orient [list $depth_orient_0 $depth_orient_1] {
-    set center [expr {$core_x0 + $channel + $column * ($tile_width + $channel) + $tile_width / 2.0}]
-    place_bank [dict get $depth_banks $number] [expr {$center - $depth_width / 2.0}] $depth_y $orient
-  }
+  set east_edge [expr {$core_x0 + $channel + 3 * ($tile_width + $channel) + $tile_width}]
+  set depth_x1 [expr {$east_edge - $depth_width}]
+  set depth_x0 [expr {$depth_x1 - $channel - $depth_width}]
+  place_bank [dict get $depth_banks 0] $depth_x0 $depth_y $depth_orient_0
+  place_bank [dict get $depth_banks 1] $depth_x1 $depth_y $depth_orient_1
   stage [format "depth banks %.2f um above and %.2f um below" [expr {$band_y1 - $depth_y - $depth_height}] [expr {$depth_y - $band_y0}]]
+
+  # Keep cells out of the mouths of the strips above and below them
+  # Every route between the band's west part and its east end enters the strips there, and with
+  # cells in the mouths global route overflowed at the west edge of the depth banks.
+  foreach {y0 y1} [list $band_y0 $depth_y [expr {$depth_y + $depth_height}] $band_y1] {
+    set blockage [odb::dbBlockage_create $block {*}[lmap value [list [expr {$depth_x0 - $channel_mouth}] $y0 [expr {$depth_x0 + $channel_mouth}] $y1] { expr {round($value * $dbu)} }]]
+    $blockage setSoft
+  }
+  stage "soft blockages in the mouths of 2 strips"
 } else {
   error "unknown depth arrangement $depth_arrangement"
 }

@@ -176,14 +176,13 @@ check macro_channels [expr {$narrowest >= $channel - 0.001}] [format "narrowest 
 # Depth banks in the band, in front of the east column or, side by side, of columns 2 and 3
 set bottom_box [[dict get $tiles 3] getBBox]
 set top_box [[dict get $tiles 7] getBBox]
+set front_x0 [[[dict get $tiles [expr {$depth_arrangement eq "stacked" ? 3 : 2}]] getBBox] xMin]
 set misplaced {}
 foreach number {0 1} {
   set depth_box [[dict get $depths $number] getBBox]
-  set column [expr {$depth_arrangement eq "stacked" ? 3 : $number + 2}]
-  set column_box [[dict get $tiles $column] getBBox]
-  if {[$depth_box xMin] < [$column_box xMin] || [$depth_box xMax] > [$column_box xMax] ||
+  if {[$depth_box xMin] < $front_x0 || [$depth_box xMax] > [$bottom_box xMax] ||
       [$depth_box yMin] < [$bottom_box yMax] || [$depth_box yMax] > [$top_box yMin]} {
-    lappend misplaced "depth bank $number outside the band in front of column $column"
+    lappend misplaced "depth bank $number outside the band in front of its columns"
   }
 }
 check depth_banks [expr {[llength $misplaced] == 0}] \
