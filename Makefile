@@ -39,7 +39,7 @@ COMMON := flow/config.tcl $(VARIANT_SETTINGS) flow/open.tcl flow/lfr_engine.sdc 
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
-.PHONY: ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
+.PHONY: strip_demand ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -186,6 +186,12 @@ ACTIVITY ?=
 clock_power:
 	@test -f "$(BUILD)/$(POWER_STAGE).odb" || { echo "[make] clock_power needs $(BUILD)/$(POWER_STAGE).odb"; exit 1; }
 	$(call run_stage,clock_power,POWER_STAGE=$(POWER_STAGE) ACTIVITY=$(ACTIVITY) $(OPENROAD_RUN) flow/clock_power.tcl)
+
+# Nets across the strips beside side-by-side depth banks, from a stage's global routes
+ROUTE_STAGE ?= global_route
+strip_demand:
+	@test -f "$(BUILD)/$(ROUTE_STAGE).odb" || { echo "[make] strip_demand needs $(BUILD)/$(ROUTE_STAGE).odb"; exit 1; }
+	$(call run_stage,strip_demand,STAGE=$(ROUTE_STAGE) $(OPENROAD_RUN) flow/strip_demand.tcl)
 
 # Floorplan and scan targets on a placed database
 # CHECK_BUILD=$(ECO) CHECK_STAGE=final checks the ECO database.

@@ -963,12 +963,14 @@ Macros and band
    * - Central band
      - 646.06 um high, from y = 489.70 to 1135.76 um
    * - Depth banks
-     - Side by side in the band, each centred in front of the read edge of
-       column 2 (bank 0, R0) and column 3 (bank 1, MY), at y = 609.70 um.
-       Strips of 120.00 um below and 128.56 um above them, and a 263.32 um
-       channel between them
+     - Side by side at the band's east end, bank 1 (MY) flush with the east
+       column's east edge at x = 2502.28 um and bank 0 (R0) one 60 um
+       channel west of it at x = 1962.50 um, both at y = 609.70 um. Strips
+       of 120.00 um below and 128.56 um above them, 920 um long, with soft
+       placement blockages 30 um either side of their west mouths
    * - Lanes
-     - In the band west of the depth banks, 1587.9 um long
+     - In order from west to east in the band west of the depth banks,
+       1892.8 um long, with the sequencer at their east end
    * - Keep-out
      - South-east corner, 316.48 x 1019.52 um, placement blockage and met1
        to met3 routing blockage to the die edge
@@ -985,7 +987,7 @@ Stacked depth banks need 2 x 397.5 + 3 x 60 = 975 um, more than the band,
 so they stand side by side. Each faces its read data (``dout1``, ``clk1``,
 ``addr1[0]``) north and its write data, mask and clock (``din0``,
 ``wmask0``, ``clk0``) and ``addr1[7:4]`` south. The mirror puts
-``addr1[3:1]`` and ``csb1`` of both into the channel between them, and the
+``addr1[3:1]`` and ``csb1`` of both into the 60 um channel between them, and the
 write controls (``addr0``, ``csb0``, ``web0``) face west on bank 0 and east
 on bank 1. The depth select reads north of the banks and writes south of
 them, so its read-modify-write loop runs about 880 um round a bank.
@@ -994,11 +996,34 @@ The SRAMs block met1 to met4, so every wire between the lanes, west of the
 depth banks, and the east end of the band runs in the two strips: the read
 data of columns 2 and 3 (128 bits) west to the row selectors, the lanes'
 results east to the depth select, and the advance decision's address to the
-read-address channel of columns 2 and 3. The strips hold 365 met3 tracks
-across the 1,223 um that the depth banks span, beside the read registers of
-columns 2 and 3 and the depth select. Global route judges them, with the
-congestion in the strips and the worst paths of the read registers and the
-depth select.
+read-address channel of columns 2 and 3. Each strip holds about 176 met3
+and 352 met1 tracks, beside the read registers and the depth select.
+
+The depth banks first stood centred in front of columns 2 and 3, 1,223 um
+of band from x = 1657.52 um. Global route then overflowed at the west
+mouths of the strips, where every such route enters them (runs
+``compact-1`` and ``compact-2``). Flush against the east column's edge, the
+depth banks leave column 2's read edge west of x = 1962.50 um open to the
+band, and the nets across the middle of depth bank 0 fall from 276 to 115
+in the south strip and from 320 to 175 in the north strip (met1 and met3,
+``flow/strip_demand.tcl`` on the global routes). The price is that depth
+bank 0 now covers the band's end of the read-address channel between
+columns 2 and 3, so the advance decision reaches it through the strips
+(run ``compact-3``).
+
+Placement starts each unit where the data flow puts it
+(``flow/guidance.tcl``). Flat synthesis keeps a unit's name only on its
+registers and clock gates, so the lanes' registers start in ten slices in
+order along the band from 150 um east of the core's west edge, the
+sequencer's on the clock's channel, the loader's at the band's west end by
+the view pins, the ring's by its pins and the output FIFO's north of the
+keep-out. Every other cell starts at the mean place of its neighbours, and
+global placement runs from there. The placer's own regions could not be
+used, because they stopped global placement (run ``compact-2``).
+Registers behind one clock-gate enable were not placed together. The tree
+stage copies a gate for every 7 registers within 70 um, and the
+derivative's placement gives 618 such copies against 597 in the base's
+run ``release-9``.
 
 The clock enters as in the base, through a clkbuf_16 beside ``clk`` in the
 channel between columns 1 and 2. The band's centre line is 251 um lower
@@ -1010,8 +1035,9 @@ placement by the base's scripts.
 Power grid
 ^^^^^^^^^^
 
-The grid is the base's, met1 rails, met4 straps of 1.6 um at 54.28 um and
-met5 straps across the die at 180 um, fed at their west and east ends. The
+The grid keeps the base's met1 rails, its met4 straps of 1.6 um at
+54.28 um and its met5 straps across the die at 180 um, fed at their west
+and east ends. The
 derivative has nine met5 straps of ``vssd1`` and eight of ``vccd1``,
 against twelve of each in the base. The band carries most of the logic's
 current, and it lies under four ``vccd1`` straps and three ``vssd1``
