@@ -15,6 +15,12 @@ to R18 come from a second review of the plan, made by reading it after RTL
 freeze. R15 and R16 are settled in the specification, and R17 and R18 by
 RTL changes made after freeze for that reason.
 
+Rows R19 to R31 review the compact derivative (see the specification,
+section Compact derivative). R19 to R22 come from a review of the
+derivative's plan, and R23 to R31 from a review of its floorplan as the
+specification gives it, made by reading only the statement of work and
+that floorplan, before the derivative's first placement.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 28 23
@@ -201,3 +207,155 @@ RTL changes made after freeze for that reason.
        reset follows the two-cycle lag. The path from the synchronizer to
        ``view_ready`` is now timed: +2.507 ns of output setup at
        ss_100C_1v60 in run ``release-3``.
+   * - R19
+     - The derivative's outline (60%, 2.09:1) is not the statement of
+       work's. If one ``make signoff`` had to pass on all three
+       configurations, the deliverables' sign-off would hang on a build
+       whose outline the statement of work does not ask for.
+     - serious
+     - The derivative is not a deliverable and changes none of its
+       targets. The base and the ECO revision keep their outline and
+       ``make signoff``, and the derivative has ``make signoff_compact``,
+       ``make release_compact`` and its own status in the README.
+     - The release run gives the deliverables' verdicts and the
+       derivative's apart, and ``make check_floorplan`` still holds the
+       base to 46% and 1.6:1 (on ``release-9``'s base database all 20 items pass under the base's settings)
+   * - R20
+     - The aspect range was wider than the base arrangement allows. The
+       keep-out sits east of the 3032.4 um bank span only in a core at
+       least 3226 um wide (1.94:1), and with room north of it for the
+       output pins the arrangement needs 2.0:1 to 2.1:1.
+     - minor
+     - The specification states that range for the base arrangement and
+       that nearer 1.6:1 a bank has to leave the rows, and derives 2.09:1.
+     - Floorplan check items ``aspect_ratio`` and ``outline`` with the
+       derivative's settings, which fail on the base's outline (7 items
+       fail there)
+   * - R21
+     - The strip north of the keep-out was given as 570 um. A keep-out of
+       316.9 x 1017.8 um in a 1604.9 um core leaves 587 um.
+     - minor
+     - The specification gives the floorplan stage's figures, a keep-out
+       of 316.48 x 1019.52 um and a strip of 585.28 um.
+     - Floorplan check items ``keepout_area``, ``keepout_corner`` and
+       ``pin_sides``
+   * - R22
+     - The strap width was not derived again for the shorter core, which
+       holds about 9 met5 straps a net instead of 12. Three straps over the
+       band carrying the logic's current at 4 um would take about 40 mV
+       of the 54 mV budget.
+     - minor
+     - The specification derives 8.0 um straps (about 23 mV along a strap
+       with the load in the band's west half) and lists the new feed
+       points.
+     - Sign-off's ``ir`` check on the routed derivative: 0.90% (16.2 mV) on ``vccd1`` and 0.82% on ``vssd1`` in run ``compact-3``, against 0.86% in the base's run ``release-9``
+   * - R23
+     - All traffic between the lanes and the band's east end runs in the
+       two strips beside the depth banks (120 and 128.56 um, 365 met3
+       tracks over 1,223 um), beside the read registers of columns 2 and 3
+       and the depth select, and the die has no area left to widen them.
+     - serious
+     - The specification lists what crosses the strips. Global route
+       overflowed at their west mouths with the depth banks centred in
+       front of columns 2 and 3 (runs ``compact-1``, 51 GCells, and
+       ``compact-2``, 175), so the depth banks stand against the east
+       column's east edge, which leaves column 2's read edge west of
+       x = 1962.50 um open to the band, and soft blockages keep cells out
+       of the strips' mouths.
+     - Run ``compact-3``: global route without overflow, and
+       ``make VARIANT=compact strip_demand`` reads 115 and 175 nets across
+       the middle of depth bank 0 in the south and north strips (met1 and
+       met3, against 528 and 567 tracks), 276 and 320 in ``compact-2``
+   * - R24
+     - The keep-out is 6% of the derivative's core, 23% smaller than the
+       base's. A process monitor of the base's size would need a core
+       that makes a die of 5.58 mm2.
+     - serious
+     - The derivative follows its plan, a keep-out of 6% of its own core.
+       The specification states that a monitor of the base's size does
+       not fit the derivative at 60%.
+     - Floorplan check item ``keepout_area`` (6.00% of the core). Not
+       covered for a monitor of another size, which no document gives.
+   * - R25
+     - The plan seemed to change more than the outline (utilization,
+       aspect, keep-out, pin ranges) without a limit, and gave 60% while
+       the synthesized netlist reads 60.1%. Its case against 2.0:1 was
+       wrong, since 268 um holds the 26 output pins.
+     - serious
+     - The derivative's limits are locked in
+       ``signoff/lfr_engine_compact.limits.toml``, and the outline, the
+       60% rule, the keep-out and the pin rules are the settings in
+       ``flow/lfr_engine_compact.tcl``. The specification gives 60.1% on
+       the synthesized netlist, states that 2.0:1 holds the pins, and
+       chooses 2.09:1 for the base's columns.
+     - ``signoff run --only lock`` on the derivative (in CI), and the
+       floorplan check with the derivative's settings (in CI)
+   * - R26
+     - The plan placed no sequencer, loader or ring, though the advance
+       decision reaches the read-address channels of both column pairs
+       and both bank rows, and the sequencer's best place at the clock's
+       channel lay inside the lanes' stretch of band.
+     - serious
+     - Global placement starts the sequencer's registers on the clock's
+       channel (x 1450 to 1598 um), the loader's at the band's west end by
+       the view pins, the ring's by its pins and the output FIFO's north
+       of the keep-out, with the lanes in order west of the sequencer.
+     - Run ``compact-3``, extracted, func at ss_100C_1v60: the advance
+       decision from ``out_credit`` is the worst setup path at +0.256 ns
+       (+0.999 ns in the base's run ``release-9``), and global route had
+       no overflow. The sequencer settled just west of depth bank 0,
+       not on the clock's channel where it started
+   * - R27
+     - With frozen RTL, nothing can be pipelined again. The read registers
+       of column 3 are up to 2.8 mm from the farthest lane, and the depth
+       select's read-modify-write loop runs round a depth bank (about
+       880 um).
+     - serious
+     - Timing at global route judges the arrangement, with the worst
+       paths of the read registers and of the depth select reported.
+     - Run ``compact-3``, extracted, func at ss_100C_1v60: read
+       registers +1.799 ns (from bank 4's ``dout1``), depth select
+       +1.171 ns, output FIFO +1.053 ns (from the depth select), lanes
+       +1.659 ns. Hold +0.084 ns at ff_n40C_1v95. The bench's runs pass
+       on the derivative's netlists in sign-off's ``gatesim`` check
+   * - R28
+     - The drop estimate assumed an even load over four straps, and 53 mW
+       of SRAM power along the bank rows. One net has three straps over
+       the band, and the lanes sit in its west half.
+     - minor
+     - The specification derives the strap width for three straps and
+       the west-weighted load.
+     - Sign-off's ``ir`` check on the routed derivative, an estimate on
+       the SRAMs' typical views: 0.90% (16.2 mV) on ``vccd1`` and 0.82% on ``vssd1`` in run ``compact-3``, against 0.86% in the base's run ``release-9``
+   * - R29
+     - The derivative lies outside ``make signoff`` and, as first planned,
+       outside CI, and it leaves out the late change.
+     - minor
+     - The derivative has its own make targets and status (R19), CI runs
+       its lock check, its flow through global placement, its floorplan
+       check and ``signoff run --early`` on its placed database, and it
+       carries the frozen base RTL without the late change, as its plan
+       requires.
+     - ``make ci`` (``ci_compact``)
+   * - R30
+     - The plan's clock figures were loose. The band's centre line is
+       251 um lower than the base's, not 323 um, the output FIFO is about
+       3 mm from the clock's root, and the ring clock, the port registers
+       and the scan chains were not mentioned.
+     - minor
+     - The specification gives 251 um and states that both trees, the
+       port registers and the scan chains are built again on the
+       derivative's placement by the base's scripts.
+     - Sign-off's port-register and clock checks on the derivative, the
+       tree report and the scan shift simulation: in run ``compact-3`` the port registers lie within 0.174 ns of
+       the mean arrival, ``clk`` spreads over 0.344 ns at a mean of
+       4.876 ns, and the scan shift simulation passes through all nine
+       chains
+   * - R31
+     - Some geometry was loose. ``addr1`` of a depth bank faces three
+       sides, not only the channel, and both die areas were misstated.
+     - minor
+     - The specification names the depth banks' pins by side and gives
+       5,479,197 um2 and 7,128,454 um2.
+     - Floorplan check item ``outline`` (die area printed); sign-off's
+       routing and DRC checks on the derivative

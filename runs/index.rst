@@ -275,6 +275,33 @@ Records
      - 0 GCells
      - 0 router violations, DRC and LVS clean in both
      - clock power 14.84 mW (25.05 in release-8), ``clk`` 4.685 ns mean, spread 0.416 ns, 265 delay cells; ECO 119 cells added
+   * - ``compact-1``
+     - ff10877 with ``unit_seeds`` set to 0 in a trial settings file, 7 threads
+     - global route in the tree stage, failed
+     - +1.296 (detailed placement, flow mode)
+     - 0
+     - -0.107 (detailed placement)
+     - 51 GCells, all at the west edge of depth bank 0
+     - not routed
+     - derivative, depth banks centred in front of columns 2 and 3, no guidance
+   * - ``compact-2``
+     - ff10877, 7 threads
+     - regions: global placement, failed (GPL-0304); seeds: global route in the tree stage, failed
+     - +1.469 (detailed placement, flow mode)
+     - 0
+     - +0.084 (detailed placement)
+     - 175 GCells round depth bank 0
+     - not routed
+     - derivative with unit seeds; 276 and 320 nets across the strips
+   * - ``compact-3``
+     - 18db20d, 7 threads
+     - @@C3STAGE@@
+     - @@C3WNS@@
+     - @@C3TNS@@
+     - @@C3HOLD@@
+     - 0 GCells
+     - @@C3DRC@@
+     - derivative, depth banks against the east column, unit seeds; 115 and 175 nets across the strips; die 5,479,197 um2
 
 .. toctree::
 
@@ -301,3 +328,6 @@ Records
    release-8
    clock-5
    release-9
+   compact-1
+   compact-2
+   compact-3
