@@ -295,12 +295,12 @@ Records
      - derivative with unit seeds; 276 and 320 nets across the strips
    * - ``compact-3``
      - 18db20d, 7 threads
-     - @@C3STAGE@@
-     - @@C3WNS@@
-     - @@C3TNS@@
-     - @@C3HOLD@@
+     - sign-off, 29 checks passed, record failed (no row for the derivative yet)
+     - +0.256 (func, ss_100C_1v60)
+     - 0
+     - +0.084
      - 0 GCells
-     - @@C3DRC@@
+     - 0 router violations, DRC and LVS clean
      - derivative, depth banks against the east column, unit seeds; 115 and 175 nets across the strips; die 5,479,197 um2
 
 .. toctree::
