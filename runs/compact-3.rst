@@ -168,6 +168,11 @@ reports of the same make call:
            error run: runs/signoff.csv has no row for lfr_engine_compact: run once with --record, and commit it
    SIGNOFF FAIL lfr_engine_compact (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
+The make call's own sign-off run (``build/signoff/compact``, 20:27 to
+21:08 UTC) read the same verdict, and its project's checks all passed
+(four-state reset, ready edge, scan shift, floorplan), so it ended with
+``[make] signoff_base failed: signoff``.
+
 Every design check passed. The ``record`` check fails because the
 derivative has no row in ``runs/signoff.csv`` yet, which a run with
 ``--record`` writes. That is left to the release run, so the derivative is
