@@ -39,7 +39,7 @@ COMMON := flow/config.tcl $(VARIANT_SETTINGS) flow/open.tcl flow/lfr_engine.sdc 
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
-.PHONY: strip_demand ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
+.PHONY: strip_demand gate_groups ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -192,6 +192,12 @@ ROUTE_STAGE ?= global_route
 strip_demand:
 	@test -f "$(BUILD)/$(ROUTE_STAGE).odb" || { echo "[make] strip_demand needs $(BUILD)/$(ROUTE_STAGE).odb"; exit 1; }
 	$(call run_stage,strip_demand,STAGE=$(ROUTE_STAGE) $(OPENROAD_RUN) flow/strip_demand.tcl)
+
+# Leaf gates that the tree stage would make from a stage's placement, against registers kept together
+GATE_STAGE ?= detail_place
+gate_groups:
+	@test -f "$(BUILD)/$(GATE_STAGE).odb" || { echo "[make] gate_groups needs $(BUILD)/$(GATE_STAGE).odb"; exit 1; }
+	$(call run_stage,gate_groups,GATE_STAGE=$(GATE_STAGE) $(OPENROAD_RUN) flow/gate_groups.tcl)
 
 # Floorplan and scan targets on a placed database
 # CHECK_BUILD=$(ECO) CHECK_STAGE=final checks the ECO database.
