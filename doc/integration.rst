@@ -8,7 +8,8 @@ pixels to the image encoder, which abuts its east edge. Its south-east corner
 is left free for the chip's process monitor. You place it with the views that
 ``make views`` writes (the README, section Hand-off views). The figures on
 this page come from run ``release-9`` (release 1.1) of the base revision, unless a row says
-otherwise.
+otherwise. Run ``release-10`` (release 1.2) rebuilt the same layout, file
+for file, and its sign-off read the same figures.
 
 Two revisions are delivered, the base ``lfr_engine`` and the ECO revision,
 which adds the final-plane credit threshold of the late change. They share

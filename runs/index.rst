@@ -302,6 +302,15 @@ Records
      - 0 GCells
      - 0 router violations, DRC and LVS clean
      - derivative, depth banks against the east column, unit seeds; 115 and 175 nets across the strips; die 5,479,197 um2
+   * - ``release-10``
+     - ac98985, clean checkout, one start, 7 threads
+     - both revisions and the derivative signed off, release bars on all three
+     - +0.720 base, +0.588 ECO, +0.256 derivative (func, ss_100C_1v60)
+     - 0
+     - +0.076 base, +0.076 ECO, +0.084 derivative
+     - 0 GCells
+     - 0 router violations, DRC and LVS clean in all three
+     - final layouts equal to ``release-9``'s and ``compact-3``'s; derivative die 5,479,197 um2, clock power 13.87 mW
 
 .. toctree::
 
@@ -331,3 +340,4 @@ Records
    compact-1
    compact-2
    compact-3
+   release-10

@@ -13,6 +13,20 @@ lfr_engine,setup_slack_ns,0.719758
 lfr_engine,synth_cells,65758
 lfr_engine,timed_endpoints,19674
 lfr_engine,wire_length_um,2.73462e+06
+lfr_engine_compact,bench_lane_cycles,144
+lfr_engine_compact,cell_area_um2,668118
+lfr_engine_compact,core_area_um2,5.37489e+06
+lfr_engine_compact,die_area_um2,5.4792e+06
+lfr_engine_compact,excepted_endpoints,51
+lfr_engine_compact,exceptions,13
+lfr_engine_compact,hold_slack_ns,0.084056
+lfr_engine_compact,max_delays_ns,62
+lfr_engine_compact,period_ns,12
+lfr_engine_compact,power_mw,136.759
+lfr_engine_compact,setup_slack_ns,0.255683
+lfr_engine_compact,synth_cells,65758
+lfr_engine_compact,timed_endpoints,19716
+lfr_engine_compact,wire_length_um,3.01695e+06
 lfr_engine_eco,bench_lane_cycles,144
 lfr_engine_eco,cell_area_um2,553367
 lfr_engine_eco,core_area_um2,7.01469e+06
