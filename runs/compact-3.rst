@@ -176,7 +176,9 @@ The make call's own sign-off run (``build/signoff/compact``, 20:27 to
 Every design check passed. The ``record`` check fails because the
 derivative has no row in ``runs/signoff.csv`` yet, which a run with
 ``--record`` writes. That is left to the release run, so the derivative is
-not signed off by this run.
+not signed off by this run. Run ``release-10`` (commit ac98985) rebuilt
+the same layout, file for file, wrote the derivative's row and read
+``SIGNOFF PASS lfr_engine_compact`` on it, release bars included.
 
 .. list-table:: Sign-off figures against the base's run ``release-9``
    :header-rows: 1
