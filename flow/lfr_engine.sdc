@@ -12,8 +12,20 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# Core clock period in func
+# A speed grade sets CORE_PERIOD, as a Tcl or environment variable, like SIGNOFF_MODE; the base and
+# its derivatives run at 12.0 ns. Shift runs at 50 ns in every grade.
+if {[info exists ::CORE_PERIOD]} {
+  set func_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set func_period $::env(CORE_PERIOD)
+} else {
+  set func_period 12.0
+}
+set func_period [expr {double($func_period)}]
+
 # Core clock
-set core_period [expr {$shift ? 50.0 : 12.0}]
+set core_period [expr {$shift ? 50.0 : $func_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 # Register ring clock
@@ -72,16 +84,16 @@ set ring [at_mean_arrival ring_clk]
 set core_half [expr {$core_period / 2.0}]
 set ring_half [expr {$ring_period / 2.0}]
 
-# View stream
+# View stream, 45% of the func period (5.4 ns at 12.0 ns)
 set view_inputs [get_ports {view_data[*] view_valid view_first}]
-set view_budget [expr {$shift ? $core_half : 5.4}]
+set view_budget [expr {$shift ? $core_half : $func_period * 45 / 100.0}]
 set_input_delay {*}$core -max $view_budget $view_inputs
 set_input_delay {*}$core -min 0.0 $view_inputs
 set_output_delay {*}$core -max $view_budget [get_ports view_ready]
 set_output_delay {*}$core -min 0.0 [get_ports view_ready]
 
-# Output link
-set out_budget [expr {$shift ? $core_half : 4.8}]
+# Output link, 40% of the func period (4.8 ns at 12.0 ns)
+set out_budget [expr {$shift ? $core_half : $func_period * 40 / 100.0}]
 set_input_delay {*}$core -max $out_budget [get_ports out_credit]
 set_input_delay {*}$core -min 0.0 [get_ports out_credit]
 set_output_delay {*}$core -max $out_budget [get_ports {out_data[*] out_valid}]
@@ -125,8 +137,9 @@ if {$mode ne "func"} {
   set_false_path -from [get_ports rst_n] -to [get_ports view_ready]
 }
 if {!$shift} {
-  # Bound the raw core reset, which is asynchronous outside shift and reaches only its synchronizer
-  set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
+  # Bound the raw core reset, which is asynchronous outside shift and reaches only its synchronizer,
+  # to one func period
+  set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
   # Bound the raw ring reset, which reaches only its synchronizer outside shift
   set_max_delay 50.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 }
@@ -143,10 +156,10 @@ if {$mode eq "func"} {
 # into the core's staged settings. The offer is held stable while req is high, from before the core
 # sees req until after the ring sees ack, so each path needs a bound on its delay and no hold check.
 
-# Bound req and the offer into the core to one core period
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Bound ack and reload into the ring to one core period
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Bound req and the offer into the core to one func period of the core clock
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Bound ack and reload into the ring to one func period of the core clock
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Drop hold on the crossings into the core, which the handshake makes safe
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Drop hold on the crossings into the ring, which its synchronizers make safe
