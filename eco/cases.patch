@@ -1,15 +1,16 @@
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -9,7 +9,7 @@
+@@ -9,7 +9,8 @@
  sys.path.insert(0, str(Path(__file__).resolve().parent))
  
- from lfr_model import (GROUP_BEATS, STORED_COLUMNS, STORED_ROWS, TILE_BEATS, TILE_OUTPUT_BEATS, VIEWS, Hazard,
--                       Simulation, clamp_step, image_beats, ring_value, tile_reference, view_shift)
-+                       Simulation, clamp_step, image_beats, ring_value, settings_from_ring, tile_reference, view_shift)
+ from lfr_model import (BASE_GRID, GROUP_BEATS, STORED_COLUMNS, STORED_ROWS, TILE_BEATS, TILE_OUTPUT_BEATS, VIEWS,
+-                       Grid, Hazard, Simulation, clamp_step, image_beats, ring_value, tile_reference, view_shift)
++                       Grid, Hazard, Simulation, clamp_step, image_beats, ring_value, settings_from_ring, tile_reference,
++                       view_shift)
  
  ROOT = Path(__file__).resolve().parent.parent
  CASES = ROOT / "tests" / "cases"
-@@ -20,6 +20,9 @@
+@@ -23,6 +24,9 @@
  LIMITS = {"images": 16, "control": 4096, "ring_control": 8192, "segments": 256, "outputs": 16384,
            "ring_out": 16384}
  
@@ -19,9 +20,9 @@
  
  # Scenes
  
-@@ -476,41 +479,111 @@
+@@ -479,41 +483,111 @@
      """Staged settings change one cycle before, at, and after the first issue of a tile."""
-     sim = Simulation(images, pool=24, grant_offset=0, credit_delay=1)
+     sim = Simulation(images, pool=24, grant_offset=0, credit_delay=1, grid=GRID)
      power_on(sim)
 -    core = sim.core
      plan = [(0, None), (5, (2, 9, -1)), (5, (1, 9, 0)), (6, (3, 2, 1)), (4, (4, 5, 2))]
@@ -59,8 +60,8 @@
 +    sim.ring_write(value)
 +    sim.run_until(lambda: sim.ring_log[-1][2] == 1)
 +    update_cycle = len(sim.ring_log) - 1
-+    transfer_edge = 265 + 500 * (update_cycle + 2)
-+    first_clk_edge = (transfer_edge - 60) // 120 + 1
++    transfer_edge = sim.grid.ring_edge_time(update_cycle + 2)
++    first_clk_edge = sim.grid.first_clk_edge_after(transfer_edge)
 +    change = first_clk_edge + 2
 +
 +    # Accept the last beat so that the tile starts at change + offset
@@ -79,8 +80,8 @@
 -        sim.ring_write(ring_value(step, scale))
 -        sim.run_until(lambda: sim.ring_log[-1][2] == 1)
 -        update_cycle = len(sim.ring_log) - 1
--        transfer_edge = 265 + 500 * (update_cycle + 2)
--        first_clk_edge = (transfer_edge - 60) // 120 + 1
+-        transfer_edge = sim.grid.ring_edge_time(update_cycle + 2)
+-        first_clk_edge = sim.grid.first_clk_edge_after(transfer_edge)
 -        change = first_clk_edge + 2
 -
 -        # Accept the last beat so that the tile starts at change + offset
@@ -88,7 +89,7 @@
 -        sim.run_until(lambda: sim.cycle == start - 2)
 +def scenario_threshold(images, levels=(2, 3, 4)):
 +    """Each threshold N programmed before its two tiles, with a pool of 4 and late credits."""
-+    sim = Simulation(images, pool=4, grant_offset=1, credit_delay=LATE_CREDIT)
++    sim = Simulation(images, pool=4, grant_offset=1, credit_delay=LATE_CREDIT, grid=GRID)
 +    power_on(sim)
 +    core = sim.core
 +    wait_ring(sim)
@@ -128,7 +129,7 @@
 +
 +def scenario_threshold_change(images):
 +    """N changes in mid-tile, and between tiles around a tile's first issue."""
-+    sim = Simulation(images, pool=4, grant_offset=0, credit_delay=LATE_CREDIT)
++    sim = Simulation(images, pool=4, grant_offset=0, credit_delay=LATE_CREDIT, grid=GRID)
 +    power_on(sim)
 +    core = sim.core
 +    wait_ring(sim)
@@ -158,7 +159,7 @@
      return sim, {}
  
  
-@@ -620,6 +693,7 @@
+@@ -623,6 +697,7 @@
      "square_offset": "boundary",
      **{"square_offset_%d" % lane: "settings" for lane in range(10)},
      "square_bit_flip": "settings",
@@ -166,7 +167,7 @@
  }
  
  
-@@ -672,6 +746,8 @@
+@@ -711,6 +786,8 @@
          "traffic": lambda: scenario_traffic(images),
          "settings": lambda: scenario_settings(images),
          "boundary": lambda: scenario_boundary(images),

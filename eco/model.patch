@@ -1,6 +1,6 @@
 --- a/model/lfr_model.py
 +++ b/model/lfr_model.py
-@@ -52,6 +52,9 @@
+@@ -84,6 +84,9 @@
      **{"square_offset_%d" % lane: "lane %d adds 2 to its sum of squares" % lane for lane in range(10)},
      "square_bit_flip": "lane 5 inverts bit 1 of its sum of squares at every accumulation",
      "early_take": "staged settings follow the offer register without waiting for the synchronized req",
@@ -10,7 +10,7 @@
  }
  
  
-@@ -224,6 +227,7 @@
+@@ -256,6 +259,7 @@
          self.beats = []
          self.lost = False
          self.credit_waits = 0
@@ -18,7 +18,7 @@
  
  
  class Core:
-@@ -308,12 +312,25 @@
+@@ -340,12 +344,25 @@
          elif ("tile_bubble" in self.faults and self.plane == 0 and self.group == 0
                and self.last_issue == cycle - 1):
              pass

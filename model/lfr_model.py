@@ -18,15 +18,47 @@ RING_RESET_VALUE = 4
 STAGED_RESET = (4, 0, 0)
 FINAL_PLANE = PLANES - 1
 
-# Time grid in units of one clk period / 120
-CLK_PERIOD = 120
-CLK_EDGE = 60
-CLK_DRIVE = 10
-CLK_SAMPLE = 50
-RING_PERIOD = 500
-RING_EDGE = 265
-RING_DRIVE = 10
-RING_SAMPLE = 240
+# Time grid in steps of 0.1 ns, as in the testbench
+# Each clock first rises half a period after the start; inputs change 1.0 ns after a rising edge and
+# outputs are sampled 1.0 ns before the falling edge. ring_clk first rises at 26.5 ns. Each clock's
+# period is its own: 12.0 ns and 50 ns give clk 120 steps and ring_clk 500.
+STEP_NS = 0.1
+DRIVE_STEPS = 10
+RING_FIRST_EDGE = 265
+
+
+class Grid:
+    """Edges, drive and sample times of both clocks, in steps."""
+
+    def __init__(self, clk_ns=12.0, ring_ns=50.0):
+        self.clk_ns = clk_ns
+        self.ring_ns = ring_ns
+        self.clk_period = steps(clk_ns)
+        self.clk_edge = self.clk_period // 2
+        self.clk_drive = DRIVE_STEPS
+        self.clk_sample = self.clk_period // 2 - DRIVE_STEPS
+        self.ring_period = steps(ring_ns)
+        self.ring_edge = RING_FIRST_EDGE
+        self.ring_drive = DRIVE_STEPS
+        self.ring_sample = self.ring_period // 2 - DRIVE_STEPS
+
+    def first_clk_edge_after(self, time):
+        """Number of the first rising edge of clk after time."""
+        return (time - self.clk_edge) // self.clk_period + 1
+
+    def ring_edge_time(self, index):
+        return self.ring_edge + self.ring_period * index
+
+
+def steps(period_ns):
+    """A period in steps, which must be a whole even number of them so that its half is on the grid."""
+    count = round(period_ns / STEP_NS)
+    if abs(count * STEP_NS - period_ns) > 1e-9 or count % 2 or count <= 2 * DRIVE_STEPS:
+        raise ValueError("period %s ns is not an even number of 0.1 ns steps above 2.0 ns" % period_ns)
+    return count
+
+
+BASE_GRID = Grid()
 
 # Faults that the generator injects to show that a run catches them
 FAULTS = {
@@ -661,8 +693,9 @@ class Simulation:
     """Block and environment on one time line, driven by controls that a scenario sets as it runs."""
 
     def __init__(self, images, pool=32, grant_offset=0, credit_delay=1, faults=frozenset(),
-                 controls=None, ring_controls=None, segments=None, seed=1):
+                 controls=None, ring_controls=None, segments=None, seed=1, grid=BASE_GRID):
         self.images = images
+        self.grid = grid
         self.pool = pool
         self.grant_offset = grant_offset
         self.credit_delay = credit_delay
@@ -769,8 +802,8 @@ class Simulation:
                     or core.ack or core.reload or core.req_sync1 or core.req_sync2)
 
     def ring_time(self, index, phase):
-        base = RING_EDGE + RING_PERIOD * index
-        return base + (0, RING_DRIVE, RING_SAMPLE)[phase]
+        grid = self.grid
+        return grid.ring_edge_time(index) + (0, grid.ring_drive, grid.ring_sample)[phase]
 
     def ring_until(self, time):
         while self.ring_time(self.ring_index, self.ring_phase) < time:
@@ -782,12 +815,13 @@ class Simulation:
 
     def step(self):
         cycle = self.cycle
-        edge = CLK_EDGE + CLK_PERIOD * cycle
+        grid = self.grid
+        edge = grid.clk_edge + grid.clk_period * cycle
         self.ring_until(edge)
         self.core.edge(cycle - 1, self.clock_inputs, self.ring, self.rst_pin)
-        self.ring_until(edge + CLK_DRIVE)
+        self.ring_until(edge + grid.clk_drive)
         self.clock_drive(cycle)
-        self.ring_until(edge + CLK_SAMPLE)
+        self.ring_until(edge + grid.clk_sample)
         self.clock_sample(cycle)
         self.cycle += 1
 

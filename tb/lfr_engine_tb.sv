@@ -14,15 +14,18 @@ module lfr_engine_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int PROGRESS_CYCLES = 10000;
 
-  // Time grid in units of one clk period / 120
-  localparam int CLK_EDGE = 60;
-  localparam int CLK_PERIOD = 120;
-  localparam int CLK_DRIVE = 10;
-  localparam int CLK_SAMPLE = 50;
+  // Time grid in steps of 0.1 ns, as in the reference model
+  // Each clock first rises half a period after the start; inputs change 1.0 ns after a rising edge and
+  // outputs are sampled 1.0 ns before the falling edge. ring_clk first rises at 26.5 ns. clk runs at
+  // +period_ns and ring_clk at +ring_period_ns, 50 ns unless a run says otherwise: 12.0 ns and 50 ns
+  // give 120 and 500 steps.
+  localparam real STEP_NS = 0.1;
+  localparam int DRIVE_STEPS = 10;
   localparam int RING_EDGE = 265;
-  localparam int RING_PERIOD = 500;
-  localparam int RING_DRIVE = 10;
-  localparam int RING_SAMPLE = 240;
+  localparam int RING_DRIVE = DRIVE_STEPS;
+  localparam int CLK_DRIVE = DRIVE_STEPS;
+  localparam int BASE_CLK_PERIOD = 120;
+  localparam int BASE_RING_PERIOD = 500;
 
   // Ports
   logic        clk;
@@ -92,10 +95,19 @@ module lfr_engine_tb;
   int figure_last;
 
   string test;
+  string cases;
   real   period_ns;
+  real   ring_period_ns;
   real   unit;
+  int    clk_period;
+  int    clk_edge;
+  int    clk_sample;
+  int    ring_period;
+  int    ring_sample;
+  logic [31:0] case_periods [2];
 
   // Bench state
+  logic        stopped;
   int          errors;
   int          beats;
   int          figure_first_cycle;
@@ -129,6 +141,11 @@ module lfr_engine_tb;
   endtask
 
   task automatic finish_run(string reason);
+    // The simulator ends the run at the end of the time step, and the caller goes on until then:
+    // only the first verdict is printed
+    if (stopped)
+      return;
+    stopped = 1'b1;
     if (reason != "")
       $display("ERROR %s", reason);
     if (errors == 0 && reason == "")
@@ -145,10 +162,47 @@ module lfr_engine_tb;
       finish_run("too many errors");
   endtask
 
+  // A period in grid steps: a whole even number of them above two drive offsets, so that its half is on the grid
+  task automatic period_steps(input string name, input real ns, output int count);
+    count = int'(ns / STEP_NS);
+    if (count % 2 != 0 || count <= 2 * DRIVE_STEPS || (real'(count) * STEP_NS - ns) > 1.0e-9
+        || (ns - real'(count) * STEP_NS) > 1.0e-9)
+      finish_run($sformatf("%s period %.4f ns is not an even number of 0.1 ns steps above 2.0 ns", name, ns));
+  endtask
+
+  // Case folder of the clock periods: tests/cases/ at 12.0 ns and 50 ns, else tests/cases_Nns/ for clk
+  // at N ns, unless +cases= names one. A folder made at other periods than those holds periods.hex.
+  task automatic choose_cases();
+    int    handle;
+    string source;
+    if (!$value$plusargs("cases=%s", cases)) begin
+      if (clk_period == BASE_CLK_PERIOD && ring_period == BASE_RING_PERIOD)
+        cases = "tests/cases/";
+      else if (clk_period % 10 == 0 && ring_period == BASE_RING_PERIOD)
+        cases = $sformatf("tests/cases_%0dns/", clk_period / 10);
+      else
+        finish_run($sformatf("no case folder for clk at %.1f ns and ring_clk at %.1f ns: give +cases=", period_ns,
+                             ring_period_ns));
+    end
+    case_periods[0] = BASE_CLK_PERIOD;
+    case_periods[1] = BASE_RING_PERIOD;
+    source = "no periods.hex";
+    handle = $fopen({cases, "periods.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh({cases, "periods.hex"}, case_periods);
+      source = "periods.hex";
+    end
+    if (int'(case_periods[0]) != clk_period || int'(case_periods[1]) != ring_period)
+      finish_run($sformatf("cases in %s (%s) are for clk at %.1f ns and ring_clk at %.1f ns, not %.1f and %.1f ns",
+                           cases, source, STEP_NS * real'(case_periods[0]), STEP_NS * real'(case_periods[1]),
+                           period_ns, ring_period_ns));
+  endtask
+
   // Load a case
   task automatic load_case();
     string folder;
-    folder = {"tests/cases/", test, "/"};
+    folder = {cases, test, "/"};
     $readmemh("tests/cases/images.hex", images);
     $readmemh({folder, "config.hex"}, config_words);
     $readmemh({folder, "control.hex"}, controls);
@@ -180,18 +234,18 @@ module lfr_engine_tb;
   // Clocks
   task automatic run_clk();
     for (int index = 0; ; index++) begin
-      wait_until(grid(CLK_EDGE, CLK_PERIOD, index, 0));
+      wait_until(grid(clk_edge, clk_period, index, 0));
       clk = 1'b1;
-      wait_until(grid(CLK_EDGE, CLK_PERIOD, index, CLK_PERIOD / 2));
+      wait_until(grid(clk_edge, clk_period, index, clk_period / 2));
       clk = 1'b0;
     end
   endtask
 
   task automatic run_ring_clk();
     for (int index = 0; ; index++) begin
-      wait_until(grid(RING_EDGE, RING_PERIOD, index, 0));
+      wait_until(grid(RING_EDGE, ring_period, index, 0));
       ring_clk = 1'b1;
-      wait_until(grid(RING_EDGE, RING_PERIOD, index, RING_PERIOD / 2));
+      wait_until(grid(RING_EDGE, ring_period, index, ring_period / 2));
       ring_clk = 1'b0;
     end
   endtask
@@ -202,7 +256,7 @@ module lfr_engine_tb;
     logic       known;
     action = 4'd0;
     for (int index = 0; ; index++) begin
-      wait_until(grid(RING_EDGE, RING_PERIOD, index, RING_DRIVE));
+      wait_until(grid(RING_EDGE, ring_period, index, RING_DRIVE));
 
       // Take the actions of this ring cycle
       while (ring_control_next < ring_control_count && int'(ring_controls[ring_control_next][27:4]) <= index) begin
@@ -220,7 +274,7 @@ module lfr_engine_tb;
       end
 
       // Compare ring_out
-      wait_until(grid(RING_EDGE, RING_PERIOD, index, RING_SAMPLE));
+      wait_until(grid(RING_EDGE, ring_period, index, ring_sample));
       if (index < ring_cycles) begin
         while (ring_out_next + 1 < ring_out_count && int'(ring_outs[ring_out_next + 1][27:4]) <= index)
           ring_out_next++;
@@ -234,7 +288,7 @@ module lfr_engine_tb;
 
   // Stop a run that does not end
   task automatic run_watchdog();
-    wait_until(grid(CLK_EDGE, CLK_PERIOD, cycles + 1000, 0));
+    wait_until(grid(clk_edge, clk_period, cycles + 1000, 0));
     finish_run("watchdog: the run did not end");
   endtask
 
@@ -339,6 +393,7 @@ module lfr_engine_tb;
     scan_en     = 1'b0;
     scan_mode   = 1'b0;
     scan_in     = 9'd0;
+    stopped            = 1'b0;
     errors             = 0;
     beats              = 0;
     figure_first_cycle = 0;
@@ -367,12 +422,23 @@ module lfr_engine_tb;
       test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 12.0;
-    unit = period_ns / 120.0;
-    load_case();
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = 50.0;
+    unit = STEP_NS;
+    period_steps("clk", period_ns, clk_period);
+    period_steps("ring_clk", ring_period_ns, ring_period);
+    clk_edge    = clk_period / 2;
+    clk_sample  = clk_period / 2 - DRIVE_STEPS;
+    ring_sample = ring_period / 2 - DRIVE_STEPS;
+    choose_cases();
+    if (!stopped)
+      load_case();
+    if (stopped)
+      disable main;
     if (segment_count > 0)
       beat_index = int'(segments[0][23:12]);
-    $display("lfr_engine_tb: test %s, clk %.3f ns, ring_clk %.3f ns, %0d cycles, %0d beats", test, period_ns,
-             unit * RING_PERIOD, cycles, beats_expected);
+    $display("lfr_engine_tb: test %s, clk %.3f ns, ring_clk %.3f ns, cases %s, %0d cycles, %0d beats", test,
+             unit * real'(clk_period), unit * real'(ring_period), cases, cycles, beats_expected);
 
     fork
       run_clk();
@@ -382,7 +448,7 @@ module lfr_engine_tb;
     join_none
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      wait_until(grid(CLK_EDGE, CLK_PERIOD, cycle, CLK_DRIVE));
+      wait_until(grid(clk_edge, clk_period, cycle, CLK_DRIVE));
 
       // Apply the controls of this cycle
       while (control_next < control_count && int'(controls[control_next][47:24]) <= cycle) begin
@@ -402,7 +468,7 @@ module lfr_engine_tb;
       drive_view(cycle);
 
       // Sample and compare
-      wait_until(grid(CLK_EDGE, CLK_PERIOD, cycle, CLK_SAMPLE));
+      wait_until(grid(clk_edge, clk_period, cycle, clk_sample));
       check_outputs(cycle);
       if (view_valid && view_ready && !junk && segment < segment_count)
         next_view_beat();
