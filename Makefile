@@ -6,7 +6,8 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 THREADS ?= 8
-# VARIANT=compact builds the derivative lfr_engine_compact, with the settings in flow/lfr_engine_compact.tcl
+# VARIANT=compact builds the derivative lfr_engine_compact, with the settings in flow/lfr_engine_compact.tcl,
+# and VARIANT=fast the speed grade lfr_engine_fast, with those in flow/lfr_engine_fast.tcl
 VARIANT ?=
 ifeq ($(VARIANT),)
 BUILD ?= build/lfr_engine
@@ -39,7 +40,7 @@ COMMON := flow/config.tcl $(VARIANT_SETTINGS) flow/open.tcl flow/lfr_engine.sdc 
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
-.PHONY: strip_demand gate_groups ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
+.PHONY: strip_demand gate_groups path_classes class_table check_cases bench_fast ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -187,6 +188,28 @@ clock_power:
 	@test -f "$(BUILD)/$(POWER_STAGE).odb" || { echo "[make] clock_power needs $(BUILD)/$(POWER_STAGE).odb"; exit 1; }
 	$(call run_stage,clock_power,POWER_STAGE=$(POWER_STAGE) ACTIVITY=$(ACTIVITY) $(OPENROAD_RUN) flow/clock_power.tcl)
 
+# Slack by path class and by unit at ss_100C_1v60 (setup) and ff_n40C_1v95 (hold), in func and
+# shift, on a stage's database with its global routes' parasitics, in reports/classes
+CLASS_STAGE ?= global_route
+CLASS_DIR ?= $(BUILD)/reports/classes
+path_classes:
+	@test -f "$(BUILD)/$(CLASS_STAGE).odb" || { echo "[make] path_classes needs $(BUILD)/$(CLASS_STAGE).odb"; exit 1; }
+	@mkdir -p $(CLASS_DIR)
+	@for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  STAGE=$(CLASS_STAGE) CLASS_DIR=$(CLASS_DIR) MODE=$$mode CLASS_CORNER=$$corner $(OPENROAD_RUN) flow/path_classes.tcl \
+	    > $(CLASS_DIR)/$${mode}_$$corner.log 2>&1 & \
+	done; done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	  if [ $$failed = 1 ]; then grep -h "Error" $(CLASS_DIR)/*.log; echo "[make] path_classes failed"; exit 1; fi
+	@cat $(CLASS_DIR)/summary_*.txt
+# The class tables of a grade's run against a reference run's, both from make path_classes
+# CLASS_REFERENCE names the reference's reports folder, and the names label the columns.
+CLASS_REFERENCE ?= build/lfr_engine/reports/classes
+CLASS_REFERENCE_NAME ?= base
+CLASS_NAME ?= $(or $(VARIANT),base)
+class_table:
+	python3 scripts/path_class_table.py --reference $(CLASS_REFERENCE) --reference-name $(CLASS_REFERENCE_NAME) \
+	  --grade $(CLASS_DIR) --grade-name $(CLASS_NAME) --out $(CLASS_DIR)/tables.rst
+
 # Nets across the strips beside side-by-side depth banks, from a stage's global routes
 ROUTE_STAGE ?= global_route
 strip_demand:
@@ -214,7 +237,9 @@ ci: copies
 	@$(MAKE) -k -j3 ci_function ci_base ci_compact THREADS=$(CI_THREADS) || { echo "[make] ci failed"; exit 1; }
 	@echo "[make] ci passed"
 ci_function:
+	$(MAKE) check_cases
 	signoff run signoff/lfr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) bench_fast
 	scripts/xcheck.sh
 	scripts/xcheck.sh --bench ready_edge
 ci_base:
@@ -325,10 +350,21 @@ scan_shift: $(BUILD)/detail_place.odb
 	scripts/scan_shift.sh --odb $(BUILD)/detail_place.odb
 
 # Reference model cases and the testbench
+# The base's cases at 12.0 ns go to tests/cases, and the speed grade's at 10.0 ns to tests/cases_10ns;
+# ring_clk runs at 50 ns in both. check_cases fails when the committed cases differ from the model's.
 cases:
 	python3 model/make_cases.py
+	python3 model/make_cases.py --clk-period 10.0
+check_cases: cases
+	git diff --exit-code --stat -- tests/cases tests/cases_10ns
+	@test -z "$$(git status --porcelain -- tests/cases tests/cases_10ns)" || { git status --short -- tests/cases tests/cases_10ns; echo "[make] cases that git does not hold"; exit 1; }
+	@echo "[make] the committed cases are the model's"
 bench:
 	signoff run signoff/lfr_engine.toml --only lock,design,bench --out build/signoff/bench
+# The speed grade's bench: the base RTL with clk at 10.0 ns, ring_clk at 50 ns and the cases in tests/cases_10ns
+bench_fast:
+	python3 scripts/grade_design.py fast --check
+	signoff run signoff/lfr_engine_fast.toml --only lock,design,bench --out build/signoff/bench_fast
 
 # Sources of the ECO revision: a copy of the frozen sources with the patches in eco/ applied
 # The patched case generator writes the ECO's own runs into the copy, and the copy's bench reads its cases there.
