@@ -18,7 +18,7 @@ mkdir -p $out
 git show "$rev:flow/lfr_engine.sdc" > $out/lfr_engine_$rev.sdc || exit 1
 status=0
 write() { # folder mode sdc output [CORE_PERIOD]
-  BUILD_DIR=$1 STAGE=final MODE=$2 SDC_FILE=$3 SDC_OUT=$4 ${5:+CORE_PERIOD=$5} \
+  env BUILD_DIR=$1 STAGE=final MODE=$2 SDC_FILE=$3 SDC_OUT=$4 ${5:+CORE_PERIOD=$5} \
     openroad -no_init -no_splash -exit -threads 1 flow/write_constraints.tcl > $4.log 2>&1 \
     || { echo "FAILED: $4, see $4.log"; status=1; }
 }
