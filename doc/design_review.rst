@@ -21,6 +21,10 @@ derivative's plan, and R23 to R31 from a review of its floorplan as the
 specification gives it, made by reading only the statement of work and
 that floorplan, before the derivative's first placement.
 
+Rows R32 to R35 review the plan of the speed grade (see the specification,
+section Speed grade), hunting faults against its budgets, before its first
+placement.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 28 23
@@ -359,3 +363,54 @@ that floorplan, before the derivative's first placement.
        5,479,197 um2 and 7,128,454 um2.
      - Floorplan check item ``outline`` (die area printed); sign-off's
        routing and DRC checks on the derivative
+   * - R32
+     - The plan's figures for the depth select's paths (+1.053 and +1.171 ns
+       in run ``compact-3``) start at its stored words, a register that
+       captures the depth banks' read data at the rising edge, and end at
+       the output FIFO and the depth write data, also at the rising edge,
+       so they lose the whole 2.0 ns at 10.0 ns (about -0.95 and -0.83 ns),
+       and the reference model fixes their cycles.
+     - serious
+     - The plan counts them register to register and names them the first
+       closure item, by placement and restructuring inside the cycle.
+     - Run ``fast-1``, the base RTL at 10.0 ns through global route in the
+       base's floorplan: the depth select into the output FIFO reads +0.111
+       ns (new cost and sample) and +0.300 ns (stored words), and into the
+       depth write data +0.580 ns, after the flow's repair at 10.0 ns; the
+       grade's sign-off timing is still to come
+   * - R33
+     - The bench and the model ran ``ring_clk`` at 500:120 of ``clk``, so at
+       10.0 ns the ring ran at 41.67 ns, 16.7% off its 50 ns, and the bench,
+       power and IR checks would fail; ring transfers also land in other
+       core cycles at five core cycles a ring cycle.
+     - serious
+     - The bench and the model take the ring period on their own (50 ns at
+       either core period) on a 0.1 ns grid that is the earlier one at
+       12.0 ns, every run has cases of its own at 10.0 ns in
+       ``tests/cases_10ns``, and the base's cases stay as they were.
+     - ``make check_cases`` (``make cases`` writes ``tests/cases`` byte for
+       byte and ``tests/cases_10ns`` as committed), ``make bench_fast``
+       (lock, design and bench at 10.0 ns pass), and the base's and the ECO
+       revision's bench, coverage and mutants at 12.0 ns as in run
+       ``release-10``; both in ``make ci``
+   * - R34
+     - The estimated table came partly from the derivative's floorplan,
+       where the advance decision reads 0.74 ns less than in the base, and
+       left out the crossbar and the advance decision from its registered
+       state, which lose the whole 2.0 ns.
+     - moderate
+     - Every class below +2.0 ns at 12.0 ns, and the two classes left out,
+       measured on the base floorplan before any change.
+     - Run ``fast-1`` (``runs/fast-1-classes.rst``): the crossbar into the
+       tap registers +0.361 ns and the advance decision from its registered
+       state +3.351 ns at 10.0 ns, with every class under +2.0 ns at
+       12.0 ns listed
+   * - R35
+     - The input budget's reference is derated late and the capturing
+       register early with no common-path credit, so the port paths pay
+       0.10 ns for each nanosecond of insertion, not 0.05 ns.
+     - minor
+     - The plan states 0.10 ns a nanosecond and the charge that it makes.
+     - Run ``fast-1``: with a mean arrival of 5.108 ns the reference and the
+       capturing register differ by 0.520 ns on the advance decision and
+       0.582 ns on the view stream's worst path; no tree change was tried

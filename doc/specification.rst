@@ -1063,3 +1063,241 @@ reads ``flow/lfr_engine_compact.tcl`` after the flow's settings and builds
 in ``build/lfr_engine_compact``. ``make signoff_compact`` builds it to GDS
 and runs ``signoff/lfr_engine_compact.toml`` with the project's own checks,
 and ``make release_compact`` applies the release bars.
+
+Speed grade
+-----------
+
+``lfr_engine_fast`` is the base at 100 MHz. It is the frozen base RTL in the
+base's outline, keep-out, pins, macro placement and power grid, with ``clk``
+at 10.0 ns in ``func``, so that the same cycle behaviour moves 20% more
+pixels a second. It is not a deliverable of the statement of work, changes
+none of its targets and does not carry the late change. It is in
+preparation: its clocks, budgets, testbench and first measurement are
+below, and its closure is later work. Its locked limits are in
+``signoff/lfr_engine_fast.limits.toml``.
+
+Clocks and budgets
+^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Clocks of the speed grade
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+   * - ``clk``
+     - 10.0 ns
+     - 50 ns
+   * - ``ring_clk``
+     - 50 ns
+     - 50 ns
+
+Uncertainty (0.36 ns setup, 0.05 ns hold), corners and derates are the
+base's, since jitter and margin do not shrink with the period. The decoder
+and the encoder move to the same clock, so each port budget keeps its share
+of the period, against the mean clock arrival as in the base.
+
+.. list-table:: Budgets and bounds, at 12.0 ns and at 10.0 ns
+   :header-rows: 1
+
+   * - Port or path
+     - Base, 12.0 ns
+     - Grade, 10.0 ns
+     - Derivation
+   * - ``view_*`` inputs and ``view_ready``
+     - 5.4 ns
+     - 4.5 ns
+     - 45% of the func period
+   * - ``out_credit``, ``out_data``, ``out_valid``
+     - 4.8 ns
+     - 4.0 ns
+     - 40% of the func period
+   * - Scan ports in func
+     - 6.0 ns
+     - 5.0 ns
+     - Half the core period
+   * - ``ring_*`` ports, every port in shift
+     - 25 ns
+     - 25 ns
+     - Half the 50 ns period
+   * - Raw ``rst_n`` into its synchronizer (func)
+     - 12.0 ns
+     - 10.0 ns
+     - One func period of ``clk``
+   * - ``req``, the offer, ``ack`` and ``reload`` between the clocks (both modes)
+     - 12.0 ns
+     - 10.0 ns
+     - One func period of ``clk``, which the synchronizers need
+   * - Raw ``ring_rst_n`` into its synchronizer (func)
+     - 50 ns
+     - 50 ns
+     - One period of ``ring_clk``
+   * - Clock network power on the workload
+     - 18.0 mW
+     - 21.6 mW
+     - The same energy a cycle
+   * - ``FIGURE lane_cycles``
+     - at most 144
+     - at most 144
+     - The same cycles
+
+``flow/lfr_engine.sdc`` reads the func period from ``CORE_PERIOD``, a Tcl or
+environment variable like ``SIGNOFF_MODE``, and takes 12.0 ns when it is not
+set. The budgets are written as 45% and 40% of that period and the bounds
+as one period, which are exactly 5.4, 4.8 and 12.0 ns at 12.0 ns: on run
+``release-10``'s final databases of the base, the ECO revision and the
+compact derivative, the constraints written back by the timer are
+identical before and after the change, in ``func``, ``shift`` and the
+flow's own mode (``scripts/compare_constraints.sh``, run ``fast-1``).
+``signoff/lfr_engine_fast.toml`` sets ``CORE_PERIOD`` to 10.0 in both modes,
+and ``flow/lfr_engine_fast.tcl``, which ``VARIANT=fast`` reads, does so for
+the flow. In ``shift`` only the bounds between the clocks move, which is why
+the grade's shift slack is 2 ns below the base's.
+
+Testbench at the grade's periods
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The testbench and the reference model time both clocks on one grid of
+0.1 ns steps. Each clock first rises half a period after the start, inputs
+change 1.0 ns after a rising edge of their clock and outputs are sampled
+1.0 ns before its falling edge, and ``ring_clk`` first rises at 26.5 ns.
+``clk`` runs at the run's ``+period_ns``, which sign-off sets from the
+design file, and ``ring_clk`` at ``+ring_period_ns``, 50 ns unless a run
+gives another. At 12.0 ns and 50 ns these are the grid of 120 and 500
+steps a period on which the base's cases were made, and ``make cases``
+writes ``tests/cases`` again byte for byte.
+
+At 10.0 ns a cycle of ``ring_clk`` is exactly five of ``clk``, and every
+rising edge of ``ring_clk`` falls 1.5 ns after a rising edge of ``clk``; at
+12.0 ns it is 4.17 cycles and the ring's edges move through six phases of
+the core cycle. Three cycles of ``ring_clk`` are fifteen of ``clk``. Every
+run's trace depends on the core cycles in which the ring's transfers land,
+so all ten runs have cases of their own at 10.0 ns, made by the same
+scenarios in ``tests/cases_10ns``. A transfer spans 25 core cycles at
+10.0 ns and 21 at 12.0 ns, and the sweeps of the transfer runs and of the
+ring resets in ``test=reset_ring`` cover each of its cycles at each period.
+Every fault that the case generator injects into the model changes the
+outputs of its run at both periods.
+
+The bench reads ``tests/cases`` at 12.0 ns and 50 ns and
+``tests/cases_10ns`` at 10.0 ns and 50 ns, and ``+cases=`` names another
+folder. A folder made at other periods holds ``periods.hex`` with its
+periods, which the bench compares with the run's; a folder without one
+holds cases at 12.0 ns and 50 ns. A run whose periods and cases disagree,
+or whose period is not an even number of steps, fails before it starts.
+``design_fast.json``, which ``scripts/grade_design.py`` writes from
+``design.json``, gives sign-off the 10.0 ns clock.
+
+.. list-table:: Bench runs, each at 12.0 ns on ``tests/cases`` and at 10.0 ns on ``tests/cases_10ns``
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - Six tiles back to back at full rate, with one ring update in mid-tile
+       and one shortly before a tile start; prints ``FIGURE lane_cycles``
+       (144.0 at both periods)
+   * - ``test=reset_core``
+     - Core resets after an update, at beat 0 of a tile with two updates
+       during the reset, in mid-output, after the last beat with both halves
+       full, and twice in mid-sweep, with forced credits during reset
+   * - ``test=reset_ring``
+     - Ring resets after updates, a long ring reset with a whole update
+       inside it, and a ring reset in each core cycle of a transfer
+   * - ``test=transfer_core_even``, ``test=transfer_core_odd``
+     - A core reset in each even or odd core cycle of a transfer
+   * - ``test=transfer_both_even``, ``test=transfer_both_odd``
+     - Both resets in each even or odd core cycle of a transfer, each
+       followed by a probe update
+   * - ``test=traffic``
+     - Beats without ``view_first`` dropped, a ``view_first`` in mid-tile, a
+       slow decoder and credit starvation in the final plane
+   * - ``test=settings``
+     - Steps and scales through nine tiles with clamping, a shift without
+       update and ``ring_update`` while shifting
+   * - ``test=boundary``
+     - Staged settings that change one cycle before, at and after a tile's
+       first issue
+
+First measurement at 10.0 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run ``fast-1`` built the base RTL, unchanged, with ``VARIANT=fast`` in the
+base's floorplan through synthesis, placement, the tree and global route,
+at 8 threads, with scan flip-flops, clock gates, OCV and uncertainty in.
+``flow/path_classes.tcl`` timed it at ss_100C_1v60 and ff_n40C_1v95 with
+the global routes' parasitics, in ``func`` and ``shift``, and timed the
+base's global route database of run ``release-10`` at 12.0 ns the same way.
+Each figure below is the worst setup slack of a class, each class timed
+from its own start points, at ss_100C_1v60 in ``func`` (ns). These come
+from global routes, not from sign-off: the flow repairs each run against its
+own period, and detailed routing and extraction move them (the base's
++0.212 ns here reads +0.720 ns at sign-off, routed and extracted).
+
+.. list-table:: Setup by path class with global route parasitics (runs ``release-10`` and ``fast-1``)
+   :header-rows: 1
+
+   * - Class
+     - 12.0 ns
+     - 10.0 ns
+   * - Lane registers to lane registers
+     - +1.102
+     - -0.019
+   * - Advance decision from ``out_credit`` (budget 4.8, 4.0 ns)
+     - +0.605
+     - +0.012
+   * - Sequencer registers to sequencer registers
+     - +1.357
+     - +0.059
+   * - View stream into the loader (budget 5.4, 4.5 ns)
+     - +0.212
+     - +0.073
+   * - Tap registers into the lanes
+     - +1.915
+     - +0.074
+   * - Depth select's new cost and sample into the output FIFO
+     - +0.611
+     - +0.111
+   * - Depth select's stored words into the output FIFO
+     - +0.314
+     - +0.300
+   * - Read registers and selects through the crossbar into the tap registers
+     - +2.865
+     - +0.361
+   * - Depth select into the depth write data
+     - +1.110
+     - +0.580
+   * - ``out_credit`` into the sequencer's margin
+     - +1.203
+     - +0.595
+   * - SRAM read data into registers (worst: tile bank ``dout1``)
+     - +1.189
+     - +0.841
+   * - Raw ``rst_n`` into its synchronizer (bound of one period)
+     - +4.319
+     - +1.936
+   * - Advance decision from its registered state
+     - +5.319
+     - +3.351
+   * - SRAM address, data, mask and select pins
+     - +5.167
+     - +4.180
+   * - Clock-gate enables
+     - +7.060
+     - +4.922
+   * - Ring into the core (bound of one period)
+     - +10.041
+     - +8.003
+   * - ``scan_out``, the worst output port in func
+     - +2.507
+     - +1.507
+
+Hold at ff_n40C_1v95 is +0.101 ns at 10.0 ns (+0.098 ns at 12.0 ns), and
+the worst shift setup +8.003 ns, a bound between the clocks. The port paths
+pay for the insertion delay as the plan states: the budgets count from a
+register at the mean arrival (5.108 ns, derated late) and the capturing
+register is derated early, so the two clock arrivals differ by 0.520 ns on
+the advance decision and by 0.582 ns on the view stream's worst path, about
+0.10 ns for each nanosecond of insertion. Run ``fast-1``'s record gives
+every class, by unit and by port, the worst ten paths, the congestion and
+the cause of each class near or below zero with the fix to try.

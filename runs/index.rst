@@ -311,6 +311,15 @@ Records
      - 0 GCells
      - 0 router violations, DRC and LVS clean in all three
      - final layouts equal to ``release-9``'s and ``compact-3``'s; derivative die 5,479,197 um2, clock power 13.87 mW
+   * - ``fast-1``
+     - flow files of 38f3f8a, 8 threads
+     - global route of the speed grade, the base RTL at 10.0 ns in the base's floorplan
+     - -0.019 (func, ss_100C_1v60, global route parasitics)
+     - -0.019
+     - +0.101
+     - 0 GCells
+     - not routed
+     - 3,277,336 um2 of cells (base at 12.0 ns: 3,274,775); every path class in ``fast-1-classes.rst``
 
 .. toctree::
 
@@ -341,3 +350,4 @@ Records
    compact-2
    compact-3
    release-10
+   fast-1
