@@ -247,7 +247,7 @@ ci_base:
 	$(MAKE) check_floorplan CHECK_STAGE=chains
 	signoff run signoff/lfr_engine.toml --early $(BUILD)/chains.odb --out build/signoff/ci_early
 ci_compact:
-	signoff run signoff/lfr_engine_compact.toml --only lock --out build/signoff/ci_compact_lock
+	signoff run signoff/lfr_engine_compact.toml --only lock,design --out build/signoff/ci_compact_lock
 	$(MAKE) VARIANT=compact chains
 	$(MAKE) VARIANT=compact check_floorplan CHECK_STAGE=chains
 	signoff run signoff/lfr_engine_compact.toml --early build/lfr_engine_compact/chains.odb --out build/signoff/ci_compact_early
