@@ -7,12 +7,11 @@ source flow/antennas.tcl
 load_stage route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_constraints
 apply_dont_use
 set_parasitics
 
-# Parasitics of the routed wires, extracted for each corner in a session of their own
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/route_$corner.spef }
+# Parasitics of the routed wires, extracted for each corner in a session of their own, then the constraints
+read_extracted_timing route
 slack_line "routed"
 
 # Cells held in size and place: with FROZEN_ODB, every cell of that database

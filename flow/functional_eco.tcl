@@ -15,7 +15,6 @@ stage "loaded $build_dir/final.odb"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
-read_constraints
 apply_dont_use
 set_parasitics
 
@@ -41,8 +40,8 @@ foreach net [$block getNets] {
 close $handle
 stage "wrote base.v and base_nets.txt"
 
-# Parasitics of the base wires, for the slack of the changed paths
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/final_$corner.spef }
+# Parasitics of the base wires, for the slack of the changed paths, then the constraints
+read_extracted_timing final
 slack_line "base"
 advance_slack "base, extracted"
 suppress_message STA 1648

@@ -3,7 +3,6 @@
 source flow/open.tcl
 load_stage cts
 set ::clock_tree_built 1
-read_constraints
 apply_dont_use
 set_parasitics
 set block [ord::get_db_block]
@@ -15,7 +14,10 @@ global_route -congestion_iterations 100 -congestion_report_file [report_file glo
 stage "global routing finished without overflow"
 
 # Timing with parasitics from the routes
+# The constraints follow the parasitics, so that the port budgets' clock reference, the register
+# nearest the mean clock arrival, is chosen from arrivals with the routes' wires.
 estimate_parasitics -global_routing
+read_constraints
 slack_line "after global routing"
 
 # Repair what the routes changed
@@ -29,6 +31,7 @@ global_route -end_incremental -congestion_report_file [report_file global_route_
 if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < $hold_margin} {
   stage "timing repair"
   estimate_parasitics -global_routing
+  read_constraints
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
   global_route -start_incremental

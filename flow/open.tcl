@@ -74,6 +74,16 @@ proc read_constraints {{mode flow}} {
   stage "constraints read in mode $mode"
 }
 
+# Extracted parasitics of a routed stage at both corners, then the constraints
+# The constraints follow the wires, so that the port budgets' clock reference, the register nearest
+# the mean clock arrival, is chosen from arrivals with the extracted wires.
+proc read_extracted_timing {stage_name} {
+  global build_dir
+  foreach corner {slow fast} { read_spef -corner $corner $build_dir/${stage_name}_$corner.spef }
+  set ::clock_tree_built 1
+  read_constraints
+}
+
 # Wire parasitics for estimates, from the kit's extraction averages, scaled for each corner
 # The scales are the ratios of total wire capacitance and resistance that the kit's maximum and
 # minimum rules give against its nominal rules on the routed database of run release-5, so that

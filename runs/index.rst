@@ -321,6 +321,16 @@ Records
      - not routed
      - 3,277,336 um2 of cells (base at 12.0 ns: 3,274,775); every path class in ``fast-1-classes.rst``
 
+   * - ``stage-order``
+     - commit of this record, 2 threads
+     - timing of run ``release-10``'s final databases with the constraints read after or before the extraction
+     - +0.720 base, +0.588 ECO revision, +0.256 compact (after; equal to sign-off); +0.789, +0.657, +0.195 (before)
+     - 0.000
+     - +0.076, +0.076, +0.084
+     - not routed again
+     - not routed again
+     - unchanged; the ECO stages and global route now read the constraints after the wires
+
 .. toctree::
 
    synth-1
@@ -351,3 +361,4 @@ Records
    compact-3
    release-10
    fast-1
+   stage-order
