@@ -40,7 +40,7 @@ COMMON := flow/config.tcl $(VARIANT_SETTINGS) flow/open.tcl flow/lfr_engine.sdc 
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
-.PHONY: strip_demand gate_groups path_classes class_table check_cases bench_fast ci_function ci_base ci_compact signoff_compact release_compact clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
+.PHONY: strip_demand gate_groups path_classes class_table check_cases bench_fast ci_function ci_base ci_compact signoff_compact release_compact signoff_fast release_fast clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -102,7 +102,7 @@ $(eval $(call physical_stage,macros,$(BUILD)/floorplan.odb))
 $(eval $(call physical_stage,pins,$(BUILD)/macros.odb))
 $(eval $(call physical_stage,pdn,$(BUILD)/pins.odb))
 $(eval $(call physical_stage,scan,$(BUILD)/pdn.odb))
-$(eval $(call physical_stage,place,$(BUILD)/scan.odb flow/guidance.tcl))
+$(eval $(call physical_stage,place,$(BUILD)/scan.odb flow/guidance.tcl flow/anchors.tcl flow/queries.tcl))
 # Scan chains, stitched by placement
 chains: $(BUILD)/chains.odb
 $(STAMPS)/chains.sha: $(BUILD)/place.odb flow/scan_chains.tcl $(COMMON) FORCE
@@ -466,6 +466,13 @@ signoff_compact:
 	@$(MAKE) VARIANT=compact signoff_base SIGNOFF_OUT=build/signoff/compact
 release_compact:
 	@$(MAKE) VARIANT=compact release_base
+
+# Speed grade: the base's stages with VARIANT=fast in build/lfr_engine_fast, its sign-off on
+# signoff/lfr_engine_fast.toml with the project's own checks, and its release bars
+signoff_fast:
+	@$(MAKE) VARIANT=fast signoff_base SIGNOFF_OUT=build/signoff/fast
+release_fast:
+	@$(MAKE) VARIANT=fast release_base
 
 clean:
 	rm -rf $(BUILD)

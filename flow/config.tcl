@@ -83,9 +83,13 @@ set scan_max_chains 8
 
 # Placement
 set place_density 0.55
+# Overflow below which timing-driven placement keeps its own repair's changes (1.0 keeps every one)
+set place_keep_resize_overflow 1.0
 set place_padding 1
 set channel_mouth 30.0
 set unit_seeds 0
+# Register groups held by their ports through global placement (flow/anchors.tcl)
+set placement_anchors 0
 
 # Clock tree
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16

@@ -1,8 +1,8 @@
 # Unit seeds for global placement
 
+source flow/queries.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # Start a unit's registers spread over a box
 # Only registers and clock gates keep their unit's name after flat synthesis. The logic between them
@@ -22,36 +22,8 @@ proc unit_seeds {name pattern x0 y0 x1 y1} {
   stage [format "unit %-9s %4d registers start in (%.0f %.0f) to (%.0f %.0f)" $name $count $x0 $y0 $x1 $y1]
 }
 
-# Box around the pins of some ports
-proc pin_box {pattern} {
-  set xs {}
-  set ys {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match $pattern [$bterm getName]]} continue
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    lappend xs [um [$box xMin]] [um [$box xMax]]
-    lappend ys [um [$box yMin]] [um [$box yMax]]
-  }
-  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
-}
-
 # Find the band and the depth banks
-set band_y0 0.0
-set band_y1 1e9
-set depth_x0 1e9
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {$master eq $tile_sram} {
-    if {[um [$box yMax]] < [um [[$block getCoreArea] yMax]] / 2.0} {
-      set band_y0 [expr {max($band_y0, [um [$box yMax]])}]
-    } else {
-      set band_y1 [expr {min($band_y1, [um [$box yMin]])}]
-    }
-  } elseif {$master eq $depth_sram} {
-    set depth_x0 [expr {min($depth_x0, [um [$box xMin]])}]
-  }
-}
+lassign [band_and_depth] band_y0 band_y1 depth_x0
 
 # Sequencer on the clock's channel, between the two read-address channels
 lassign [pin_box clk] clk_x0 - clk_x1 -

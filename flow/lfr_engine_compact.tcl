@@ -20,6 +20,10 @@ set unit_seeds 1
 set lane_region_west 150.0
 set lane_region_margin 40.0
 set sequencer_region_width 160.0
+# Timing-driven placement keeps its repair's changes only below an overflow of 0.3. The seeded start
+# is at 0.401, and in run release-10 the repair there resized 23,639 cells for the seeds' long nets
+# and kept the sizes, which drew 10.8 mW of the derivative's 12.6 mW over the base (runs/compact-power.rst).
+set place_keep_resize_overflow 0.3
 
 # Power grid
 # Nine met5 straps a net instead of twelve, crowded over a band 650 um high: wider straps hold the

@@ -18,9 +18,17 @@ if {$unit_seeds} {
   set start_options -skip_initial_place
 }
 
+# Hold register groups in boxes by their ports
+if {$placement_anchors} {
+  source flow/anchors.tcl
+}
+
 # Place for timing
 stage "timing-driven placement at density $place_density"
-global_placement -timing_driven -density $place_density {*}$start_options
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize_overflow {*}$start_options
+if {$placement_anchors} {
+  release_anchors
+}
 
 check_macros
 

@@ -331,6 +331,16 @@ Records
      - not routed again
      - unchanged; the ECO stages and global route now read the constraints after the wires
 
+   * - ``compact-power``
+     - release-10's sign-off reports (commit ac98985), scripts of 0ac4ea8
+     - power by kind, cell kind and unit of the base and the compact derivative; trial of placement and repair at 2 threads
+     - not timed again (trial: +0.554 after repair, placement parasitics)
+     - 
+     - 
+     - not routed again
+     - not routed again
+     - 12.57 mW more in the derivative's signal nets and logic: 10.8 mW follows cell sizes from its seeded placement, 1.74 mW its wire
+
 .. toctree::
 
    synth-1
@@ -362,3 +372,4 @@ Records
    release-10
    fast-1
    stage-order
+   compact-power
