@@ -136,6 +136,13 @@ if {$mode ne "func"} {
   # and in functional operation scan_mode is 0, which closes the bypass.
   set_false_path -from [get_ports rst_n] -to [get_ports view_ready]
 }
+if {$mode eq "flow"} {
+  # Drop the pin reset's paths through the scan bypass to the register resets in the flow, whose
+  # free scan_mode opens the bypass while the bound below holds rst_n to one func period. Sign-off
+  # times them in shift, where the bypass serves, and in func scan_mode closes it. In run fast-2b
+  # the flow repaired the whole reset tree against 10.0 ns and failed by 0.54 ns.
+  set_false_path -from [get_ports rst_n] -to [all_registers -async_pins]
+}
 if {!$shift} {
   # Bound the raw core reset, which is asynchronous outside shift and reaches only its synchronizer,
   # to one func period
