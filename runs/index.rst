@@ -341,6 +341,25 @@ Records
      - not routed again
      - 12.57 mW more in the derivative's signal nets and logic: 10.8 mW follows cell sizes from its seeded placement, 1.74 mW its wire
 
+   * - ``fast-2a``
+     - flow files of 0103687 before the anchors' refactor, 7 threads, from ``fast-1``'s scan chains
+     - global route of the speed grade with the 0.3 ns repair margin
+     - -0.180 (stage); -0.157 (func, ss_100C_1v60, ``path_classes``)
+     - -0.716
+     - +0.100
+     - 0 GCells
+     - not routed
+     - 3,279,089 um2 of cells; the advance decision from ``out_credit`` is the one class short
+   * - ``fast-2b``
+     - flow files of 0103687 before the anchors' refactor, 8 threads
+     - global route of the speed grade with the margin and the placement anchors
+     - -0.540 (stage, reset bypass in the flow's mode); +0.029 (func, ss_100C_1v60, ``path_classes``)
+     - -30.427 (stage)
+     - +0.068
+     - 0 GCells
+     - not routed
+     - 3,284,963 um2 of cells; advance decision +0.728, lanes +0.029, the flow's repair spent on the reset bypass
+
 .. toctree::
 
    synth-1
@@ -373,3 +392,4 @@ Records
    fast-1
    stage-order
    compact-power
+   fast-2
