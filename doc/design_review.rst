@@ -25,6 +25,9 @@ Rows R32 to R35 review the plan of the speed grade (see the specification,
 section Speed grade), hunting faults against its budgets, before its first
 placement.
 
+Rows R36 and R37 come from a review of release 1.2's records, and R38 from
+run ``fast-2b``'s own log.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 28 23
@@ -414,3 +417,39 @@ placement.
      - Run ``fast-1``: with a mean arrival of 5.108 ns the reference and the
        capturing register differ by 0.520 ns on the advance decision and
        0.582 ns on the view stream's worst path; no tree change was tried
+   * - R36
+     - The timing ECO and the functional ECO read the constraints before the
+       extracted wires, so the port budgets' reference register was chosen
+       from arrivals without wires. Their slack read +0.789 ns on the base's
+       final database where sign-off reads +0.720 ns, and their repairs
+       judged the port paths against that reference. Global route did the
+       same on the tree's database.
+     - moderate
+     - ``read_extracted_timing`` reads the extraction and then the
+       constraints, in both ECO stages; global route reads the constraints
+       after its routes' estimate.
+     - Run ``stage-order``: on release-10's final databases the stages' slack
+       equals sign-off's (+0.720, +0.588, +0.256 ns; hold +0.076, +0.076,
+       +0.084 ns), against +0.789, +0.657 and +0.195 ns in the old order
+   * - R37
+     - The compact derivative draws 12.6 mW more than the base on the same
+       workload with less clock power. Its seeded placement starts below the
+       overflow of the placer's first timing-driven repair, which resized
+       23,639 cells for the seeds' long nets and kept the sizes.
+     - minor
+     - The derivative's timing-driven placement keeps its repair's changes
+       only below an overflow of 0.3.
+     - Run ``compact-power`` (breakdown by kind, cell kind and unit from
+       release-10's sign-off reports, and a trial through repair); run
+       ``compact-4``
+   * - R38
+     - In the flow's own mode ``scan_mode`` is free, so the core reset's scan
+       bypass is open and the one-period bound on the raw ``rst_n`` held the
+       whole reset tree to the func period. At 10.0 ns the global route
+       repair failed on 250 register resets by 0.54 ns and left the lanes
+       0.10 ns lower; sign-off never times those paths at that period.
+     - moderate
+     - The flow's mode drops ``rst_n``'s paths to the register resets;
+       ``func`` and ``shift`` are unchanged.
+     - Run ``fast-3``; ``scripts/compare_constraints.sh`` on release-10's base:
+       ``func`` and ``shift`` identical, the flow's mode differs
