@@ -1020,6 +1020,11 @@ the view pins, the ring's by its pins and the output FIFO's north of the
 keep-out. Every other cell starts at the mean place of its neighbours, and
 global placement runs from there. The placer's own regions could not be
 used, because they stopped global placement (run ``compact-2``).
+From release 1.3 the placer keeps the changes of its own timing-driven
+repair only below an overflow of 0.3. The seeded start is at 0.401, and
+there the repair had sized 23,639 cells for the seeds' long nets and kept
+the sizes, which drew 10.8 mW of the derivative's 12.6 mW over the base on
+the workload (run ``compact-power``).
 Registers behind one clock-gate enable were not placed together. The tree
 stage copies a gate for every 7 registers within 70 um, and the
 derivative's placement gives 618 such copies against 597 in the base's
@@ -1071,10 +1076,9 @@ Speed grade
 base's outline, keep-out, pins, macro placement and power grid, with ``clk``
 at 10.0 ns in ``func``, so that the same cycle behaviour moves 20% more
 pixels a second. It is not a deliverable of the statement of work, changes
-none of its targets and does not carry the late change. It is in
-preparation: its clocks, budgets, testbench and first measurement are
-below, and its closure is later work. Its locked limits are in
-``signoff/lfr_engine_fast.limits.toml``.
+none of its targets and does not carry the late change. Its clocks,
+budgets, testbench, first measurement and closure are below. Its locked
+limits are in ``signoff/lfr_engine_fast.limits.toml``.
 
 Clocks and budgets
 ^^^^^^^^^^^^^^^^^^
@@ -1301,3 +1305,89 @@ the advance decision and by 0.582 ns on the view stream's worst path, about
 0.10 ns for each nanosecond of insertion. Run ``fast-1``'s record gives
 every class, by unit and by port, the worst ten paths, the congestion and
 the cause of each class near or below zero with the fix to try.
+
+Closure at 10.0 ns
+^^^^^^^^^^^^^^^^^^
+
+The grade builds the base RTL unchanged, with no restructuring patch. It
+shares every stage script with the base; ``flow/lfr_engine_fast.tcl``, which
+``VARIANT=fast`` reads, changes only what the table gives.
+
+.. list-table:: What the grade's flow does differently from the base's
+   :header-rows: 1
+
+   * - Step
+     - Base
+     - Grade
+     - Why
+   * - Synthesis
+     - ABC maps for delay at ss_100C_1v60
+     - The same netlist
+     - With the repair margin below, the lanes and the sequencer's address
+       geometry close at global route (+0.122 and +0.323 ns in run
+       ``fast-3``), so no delay target was needed
+   * - Repair margin, every repair stage
+     - 0.05 ns
+     - 0.3 ns
+     - At 0.05 ns run ``fast-1`` left the lanes, the sequencer and the tap
+       paths with small cells at -0.02 to +0.07 ns; at 0.3 ns they read
+       +0.12 to +0.32 ns (runs ``fast-2a`` and ``fast-3``)
+   * - Global placement
+     - Timing-driven, no guidance
+     - The same, with two groups of registers held in boxes
+       (``flow/anchors.tcl``)
+     - The port paths are wire: 1.4 mm from ``view_valid`` to the loader's
+       beat counters and 3.4 mm from ``out_credit`` to the bank start flags
+       in run ``fast-1``
+   * - Tree
+     - ``flow/cts.tcl``
+     - The same
+     - The port paths close without a shorter tree; each nanosecond of
+       insertion costs them 0.10 ns (design review row R35)
+
+The anchors hold registers in place while global placement runs, so that
+the logic between them and their ports settles on the lines between;
+detailed placement then legalizes them. The boxes are found from the
+floorplan's pins and macros.
+
+.. list-table:: Placement anchors of the grade
+   :header-rows: 1
+
+   * - Anchor
+     - Registers
+     - Box
+   * - ``loader``
+     - The loader's ``loading``, ``beat_*``, ``fill_*``,
+       ``bank_write_enable``, ``write_last``, ``write_half`` and
+       ``write_address`` (28)
+     - 40 to 290 um from the core's west edge, 150 um above and below the
+       ``view_valid`` and ``view_first`` pins
+   * - ``credit``
+     - The sequencer's ``margin`` and the eight ``bank_start_allowed``
+       copies (17)
+     - 250 um wide, ending one channel west of the depth banks, 75 um above
+       and below the ``out_credit`` pin
+   * - Both
+     - Only registers, chosen by name
+     - Kept inside the band between the tile bank rows
+
+The bank start flags were meant to stand by their banks, but placement put
+all eight with the sequencer, 2 mm from ``out_credit``. Anchored, they stand
+1.1 mm from the pin and 2.2 to 2.5 mm from the bank address registers that
+they enable, whose paths have a whole cycle and read +2.101 ns. The
+loader's anchored registers drive the tile banks' write ports, which have
+the cycle too.
+
+Two changes of the same release apply to every configuration. The routed
+stages and global route read their constraints after the wires, so that
+the port budgets' reference register is the one that sign-off would take
+(design review row R36). The flow's own mode, which leaves ``scan_mode``
+free, no longer times the raw ``rst_n`` through the scan bypass to the
+register resets, which only shift uses and which sign-off times there
+(row R38): at 10.0 ns the one-period bound on ``rst_n`` had held the whole
+reset tree to the func period. ``func`` and ``shift`` are unchanged.
+
+Global route of run ``fast-3`` reads +0.122 ns at ss_100C_1v60 in
+``func`` (the lanes), +0.078 ns of hold at ff_n40C_1v95 and +7.852 ns of
+shift setup, with every named class at or above +0.122 ns, no overflow and
+0.16% more cell area than run ``fast-1``. Its record gives every class.

@@ -360,6 +360,25 @@ Records
      - not routed
      - 3,284,963 um2 of cells; advance decision +0.728, lanes +0.029, the flow's repair spent on the reset bypass
 
+   * - ``fast-3``
+     - b812e4e, 8 threads
+     - global route of the speed grade with the margin, the anchors and the flow mode's reset exception
+     - +0.122 (func, ss_100C_1v60, global route parasitics; the stage's own reads the same)
+     - 0.000
+     - +0.078
+     - 0 GCells
+     - not routed
+     - 3,282,467 um2 of cells; every class at or above +0.122 ns (``fast-3-classes.rst``); went on to release 1.3
+   * - ``compact-4``
+     - 0103687, 7 threads
+     - global route of the compact derivative with the placer's repair kept below 0.3 overflow
+     - +0.061 (func, ss_100C_1v60, global route parasitics); +0.042 the stage's own
+     - 0.000
+     - +0.101
+     - 0 GCells
+     - not routed
+     - 3,254,351 um2 of cells (release-10: 3,363,944); wire 3,804,742 um (4,020,561)
+
 .. toctree::
 
    synth-1
@@ -393,3 +412,5 @@ Records
    stage-order
    compact-power
    fast-2
+   fast-3
+   compact-4
