@@ -379,6 +379,16 @@ Records
      - not routed
      - 3,254,351 um2 of cells (release-10: 3,363,944); wire 3,804,742 um (4,020,561)
 
+   * - ``release-11``
+     - 6737435, 7 threads, first start (speed grade and compact derivative)
+     - sign-off of release 1.3's speed grade and compact derivative
+     - +0.424 speed grade at 10.0 ns; derivative in the record
+     - 0.000
+     - +0.083 speed grade
+     - 0 GCells
+     - clean (speed grade)
+     - speed grade 560,075 um2 of cells, 18.26 mW clock power (goal 21.6), ``SIGNOFF PASS lfr_engine_fast: 29 passed``
+
 .. toctree::
 
    synth-1
@@ -414,3 +424,4 @@ Records
    fast-2
    fast-3
    compact-4
+   release-11

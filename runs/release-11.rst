@@ -1,0 +1,211 @@
+Run release-11: release 1.3, first start, the speed grade and the compact derivative
+====================================================================================
+
+Release 1.3 builds and signs off four configurations at commit 6737435:
+the base, the ECO revision, the compact derivative and the speed grade
+``lfr_engine_fast``. Every configuration changes from release 1.2, since
+the routed stages and global route now read their constraints after the
+wires (run ``stage-order``) and the flow's own mode drops the raw reset's
+paths through the scan bypass (design review row R38); the derivative's
+placement keeps its repair only below an overflow of 0.3 (run
+``compact-power``), and the grade is new. The builds run in two starts at
+that commit, in a clone of the repository under ``/var/cache`` with an
+empty build folder: this first start built the speed grade and the
+derivative, and a second start builds the base and the ECO revision.
+
+The first start ran from 07:31 UTC on 2026-12-26::
+
+    make copies
+    make -j2 signoff_fast signoff_compact THREADS=7 SIGNOFF_FLAGS=--record
+    make -j2 release_fast release_compact
+
+Both configurations' stages ran once, at 7 threads each, side by side. No
+file of the clone changed during the run; the clone's ``runs/signoff.csv``
+was copied into the repository afterwards. The clone's ``signoff/pending``
+held the project's own four rows of release 1.2. The grade's two tree rows,
+which the sign-off command does not judge either, were added to the
+repository after the run.
+
+Stage times
+-----------
+
+.. list-table:: Seconds a stage, 7 threads, two builds side by side
+   :header-rows: 1
+
+   * - Stage
+     - Speed grade
+     - Derivative
+   * - Synthesis
+     - 79
+     - 80
+   * - Placement
+     - 857
+     - 1,491
+   * - Tree and its repair
+     - 380
+     - 308
+   * - Global route
+     - 917
+     - 970
+   * - Detailed route
+     - 2,805
+     - 3,846
+   * - Timing ECO
+     - 979
+     - 1,218
+   * - Sign-off with its own checks
+     - 09:27 to 10:35 UTC
+     - 09:58 to
+
+The grade's global route read exactly what run ``fast-3`` read on the same
+flow files (+0.122 ns, 3,600,551 um of wire, 3,282,467 um2 of cells).
+
+Antenna checks, from the stages' logs: the grade's detailed route 50 nets,
+2, then 0, and its timing ECO 1, then 0; the derivative's detailed route
+57, 1, then 0, and its timing ECO 6, then 0.
+
+The timing ECO's own slack now reads as sign-off does: the grade's stage
+read +0.319 ns in the flow's mode with both corners loaded, and sign-off
++0.424 ns in ``func`` (the flow's mode also times the scan inputs at the
+func period); hold +0.081 ns in the stage, +0.083 ns in sign-off.
+
+Sign-off of the speed grade
+---------------------------
+
+``signoff/lfr_engine_fast.toml``, clock 10.0 ns in ``func``::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        14 of 14 items passed, 17 s
+    PASS  coverage     3 of 3 items passed, 22 s
+    PASS  mutants      2 of 2 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 124 s
+    PASS  gatesim      20 of 20 items passed, 526 s
+    PASS  rtl          7 of 7 items passed, 899 s
+    PASS  lvs          11 of 11 items passed, 1475 s
+    PASS  drc          3 of 3 items passed, 2930 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_lane_cycles=144 synth_cells=65758 die_area_um2=7.1285e+06 core_area_um2=7.0147e+06 cell_area_um2=5.6007e+05 wire_length_um=2.7725e+06 power_mw=145.31 period_ns=10 setup_slack_ns=0.4243 hold_slack_ns=0.083303 timed_endpoints=19670 exceptions=13 excepted_endpoints=51 max_delays_ns=60
+    SIGNOFF PASS lfr_engine_fast: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check (size, structure, crossings, placement, grid, antenna,
+parasitics, electrical, slack, corners, macros, routing, constrained,
+clocks, sdc, exceptions, power, ir) passed too. The project's own checks
+passed after it: ``XCHECK PASS`` for the four-state reset check and for the
+ready edge check, ``SCAN PASS`` through all nine chains of the final
+database, and the floorplan check (all items), then ``[make]
+signoff_base passed``.
+
+.. list-table:: Sign-off figures of the speed grade (``report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - Speed grade, 10.0 ns
+     - Base in release 1.2, 12.0 ns
+     - Limit, goal or target
+   * - Setup WNS, func, ss_100C_1v60
+     - +0.424 ns
+     - +0.720 ns
+     - 0
+   * - Setup WNS, shift, ss_100C_1v60
+     - +7.976 ns
+     - +10.078 ns
+     - 0
+   * - Hold WNS, ff_n40C_1v95, both modes
+     - +0.083 ns
+     - +0.076 ns
+     - 0
+   * - ``FIGURE lane_cycles``
+     - 144
+     - 144
+     - at most 144
+   * - Clock network power on the workload, tt_025C_1v80
+     - 18.26 mW
+     - 14.84 mW
+     - 21.6 mW (the grade's goal)
+   * - Power on the workload, tt_025C_1v80
+     - 145.3 mW (57.5 mW SRAMs)
+     - 125.2 mW
+     - none set
+   * - Workload energy
+     - 41.4 uJ over 284,629 ns
+     - 
+     - 
+   * - ``clk`` mean insertion, ss_100C_1v60
+     - 4.800 ns, not met
+     - 4.685 ns, not met
+     - 3.5 ns (the project's own)
+   * - ``clk`` spread over register and SRAM clock pins
+     - 0.441 ns
+     - 0.416 ns
+     - 0.5 ns (the project's own)
+   * - Port registers against the mean arrival (``port_skew_ns``)
+     - 0.265 ns
+     - 0.209 ns
+     - 0.5 ns
+   * - Delay cells in the clock trees
+     - 272, not met
+     - 265, not met
+     - 60 (the project's own)
+   * - Clock-pin slew at tt_025C_1v80
+     - 112.6 ps
+     - 114.1 ps
+     - 150 ps (135 ps the project's own)
+   * - IR drop
+     - 1.03% (18.5 mV)
+     - 0.86% (15.6 mV)
+     - 3%
+   * - Coverage
+     - 100% of lines, 99.3% of branches
+     - the same
+     - 90%
+   * - Mutants caught
+     - 100%, 95% of control mutants
+     - the same
+     - 
+   * - Placed cells, ``utilisation_pct``
+     - 79,640, 46.8
+     - 79,009, 46.7
+     - 70,000 synthesized (65,758)
+   * - Cell area
+     - 560,075 um2
+     - 552,270 um2
+     - 
+   * - Die area
+     - 7,128,454 um2
+     - 7,128,454 um2
+     - the base's
+   * - Routed wire
+     - 2.77 m
+     - 2.73 m
+     - 
+
+The grade's worst setup paths are the view stream into the loader's beat
+counters, from ``view_valid`` (+0.424, +0.472 and +0.479 ns into
+``beat_row[4]``, ``beat_view[3]`` and ``fill_free``), then the depth
+select's stored words into its write data (+0.598 ns), from
+``reports/final_report.txt``. Clock power rose by 23% for 20% more cycles a
+second, and total power by 16%: the energy a cycle of the workload is
+nearly the base's.
+
+The tree is the base's stage on the grade's placement, and the project's
+own tree targets are missed as in the base: ``signoff/pending`` lists
+``fast_tree_insertion`` (4.800 ns against 3.5 ns) and
+``fast_tree_delay_cells`` (272 against 60) as the project's own rows. No
+tree change was tried for the grade, since every class closed without one.
+
+Pictures
+--------
+
+The grade's cells by unit on its final database, its clock tree on the tree
+stage's database, and its final layout (``make image_final``).
+
+.. image:: release-11-fast-units.png
+   :width: 100%
+
+.. image:: release-11-fast-clock-tree.png
+   :width: 100%
+
+.. image:: release-11-fast-layout.png
+   :width: 80%
