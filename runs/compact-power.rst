@@ -220,6 +220,18 @@ capacitance, and a cell that drives two nets shares its power between them
 in the same way. Glitch power is left out, as in the sign-off, and the SRAM
 figures rest on typical-only models, so they are estimates.
 
+Outcome
+-------
+
+The change went into the flow at commit 0103687 (run ``compact-4`` took it
+to global route). Release 1.3's derivative (run ``release-11``, commit
+6737435) draws 126.1 mW on the workload, 10.7 mW less than release 1.2's
+136.8 mW and 0.9 mW above release 1.2's base, with 558,197 um2 of cells
+against 668,118 um2. Its clock tree came out worse (5.965 ns of mean
+insertion against 4.876 ns, 486 delay cells against 267, 15.48 mW against
+13.87 mW of clock power), and its worst setup path reads +0.168 ns against
++0.256 ns; ``runs/release-11.rst`` gives the figures.
+
 Tables
 ------
 

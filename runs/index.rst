@@ -382,12 +382,12 @@ Records
    * - ``release-11``
      - 6737435, 7 threads, first start (speed grade and compact derivative)
      - sign-off of release 1.3's speed grade and compact derivative
-     - +0.424 speed grade at 10.0 ns; derivative in the record
+     - +0.424 speed grade at 10.0 ns; +0.168 derivative
      - 0.000
-     - +0.083 speed grade
+     - +0.083 speed grade; +0.089 derivative
      - 0 GCells
-     - clean (speed grade)
-     - speed grade 560,075 um2 of cells, 18.26 mW clock power (goal 21.6), ``SIGNOFF PASS lfr_engine_fast: 29 passed``
+     - clean
+     - speed grade 560,075 um2 of cells, 18.26 mW clock power (goal 21.6), ``SIGNOFF PASS lfr_engine_fast: 29 passed``; derivative 126.1 mW on the workload (136.8 in release 1.2), ``SIGNOFF PASS lfr_engine_compact: 29 passed``
 
 .. toctree::
 

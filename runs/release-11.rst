@@ -55,7 +55,7 @@ Stage times
      - 1,218
    * - Sign-off with its own checks
      - 09:27 to 10:35 UTC
-     - 09:58 to
+     - 09:58 to 10:57 UTC
 
 The grade's global route read exactly what run ``fast-3`` read on the same
 flow files (+0.122 ns, 3,600,551 um of wire, 3,282,467 um2 of cells).
@@ -195,6 +195,100 @@ own tree targets are missed as in the base: ``signoff/pending`` lists
 ``fast_tree_delay_cells`` (272 against 60) as the project's own rows. No
 tree change was tried for the grade, since every class closed without one.
 
+Sign-off of the compact derivative
+----------------------------------
+
+``signoff/lfr_engine_compact.toml``::
+
+    PASS  drc          3 of 3 items passed, 2488 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_lane_cycles=144 synth_cells=65758 die_area_um2=5.4792e+06 core_area_um2=5.3749e+06 cell_area_um2=5.582e+05 wire_length_um=2.8456e+06 power_mw=126.11 period_ns=12 setup_slack_ns=0.16826 hold_slack_ns=0.089281 timed_endpoints=19674 exceptions=13 excepted_endpoints=51 max_delays_ns=62
+    SIGNOFF PASS lfr_engine_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed, none failed in the start's log, and the project's own
+checks passed after it (``XCHECK PASS`` twice, ``SCAN PASS``, the floorplan
+check), then ``[make] signoff_base passed``.
+
+.. list-table:: Sign-off figures of the derivative, release 1.2 and release 1.3 (``report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - release-10
+     - release-11
+     - Limit, goal or target
+   * - Setup WNS, func, ss_100C_1v60
+     - +0.256 ns (``out_credit``)
+     - +0.168 ns (``view_valid`` into ``fill_free``)
+     - 0
+   * - Setup WNS, shift, ss_100C_1v60
+     - +10.043 ns
+     - +9.793 ns
+     - 0
+   * - Hold WNS, ff_n40C_1v95
+     - +0.084 ns
+     - +0.089 ns
+     - 0
+   * - Power on the workload, tt_025C_1v80
+     - 136.8 mW
+     - 126.1 mW
+     - none set (base in release 1.2: 125.2 mW)
+   * - Of it, combinational
+     - 55.4 mW
+     - 44.0 mW
+     - 
+   * - Clock network power
+     - 13.87 mW
+     - 15.48 mW
+     - 18.0 mW
+   * - Cell area
+     - 668,118 um2
+     - 558,197 um2
+     - 
+   * - Routed wire
+     - 3.02 m
+     - 2.85 m
+     - 
+   * - ``clk`` mean insertion, ss_100C_1v60
+     - 4.876 ns, not met
+     - 5.965 ns, not met
+     - 3.5 ns (the project's own)
+   * - ``clk`` spread
+     - 0.344 ns
+     - 0.432 ns
+     - 0.5 ns (the project's own)
+   * - Delay cells in the clock trees
+     - 267, not met
+     - 486, not met
+     - 60 (the project's own)
+   * - Port registers against the mean arrival
+     - 0.174 ns
+     - 0.240 ns
+     - 0.5 ns
+   * - Clock-pin slew at tt_025C_1v80
+     - 110.1 ps
+     - 125.1 ps
+     - 150 ps (135 ps the project's own)
+   * - IR drop
+     - 0.90%
+     - 0.81%
+     - 3%
+   * - Utilization (``utilisation_pct``)
+     - 62.6
+     - 60.6
+     - 60% target
+
+The placement change did what run ``compact-power`` found: the derivative
+draws 10.7 mW less on the same workload, 0.9 mW above release 1.2's base,
+and its cells take 16.5% less area. Its tree is worse. The bare tree of
+``clk`` spread its leaves from 4.199 to 6.174 ns (4.161 to 5.091 ns in
+release 1.2), so the balancing added 486 delay cells and the mean insertion
+rose by 1.09 ns, which costs 1.6 mW of clock power and, at 0.10 ns a
+nanosecond of insertion, about 0.1 ns on the port paths; the worst path is
+now the view stream at +0.168 ns. Which leaves arrive late, and why on this
+placement, was not analysed. ``signoff/pending`` carries the derivative's
+two tree rows with these figures.
+
 Pictures
 --------
 
@@ -209,3 +303,11 @@ stage's database, and its final layout (``make image_final``).
 
 .. image:: release-11-fast-layout.png
    :width: 80%
+
+Records
+-------
+
+``runs/signoff.csv`` now holds 14 figures of ``lfr_engine_fast`` (new) and
+14 of ``lfr_engine_compact`` (renewed) from this start. The rows of
+``lfr_engine`` and ``lfr_engine_eco`` are still release 1.2's, until the
+second start records them.

@@ -14,19 +14,19 @@ lfr_engine,synth_cells,65758
 lfr_engine,timed_endpoints,19674
 lfr_engine,wire_length_um,2.73462e+06
 lfr_engine_compact,bench_lane_cycles,144
-lfr_engine_compact,cell_area_um2,668118
+lfr_engine_compact,cell_area_um2,558197
 lfr_engine_compact,core_area_um2,5.37489e+06
 lfr_engine_compact,die_area_um2,5.4792e+06
 lfr_engine_compact,excepted_endpoints,51
 lfr_engine_compact,exceptions,13
-lfr_engine_compact,hold_slack_ns,0.084056
+lfr_engine_compact,hold_slack_ns,0.089281
 lfr_engine_compact,max_delays_ns,62
 lfr_engine_compact,period_ns,12
-lfr_engine_compact,power_mw,136.759
-lfr_engine_compact,setup_slack_ns,0.255683
+lfr_engine_compact,power_mw,126.109
+lfr_engine_compact,setup_slack_ns,0.168264
 lfr_engine_compact,synth_cells,65758
-lfr_engine_compact,timed_endpoints,19716
-lfr_engine_compact,wire_length_um,3.01695e+06
+lfr_engine_compact,timed_endpoints,19674
+lfr_engine_compact,wire_length_um,2.84558e+06
 lfr_engine_eco,bench_lane_cycles,144
 lfr_engine_eco,cell_area_um2,553367
 lfr_engine_eco,core_area_um2,7.01469e+06
@@ -42,3 +42,17 @@ lfr_engine_eco,setup_slack_ns,0.587654
 lfr_engine_eco,synth_cells,65048
 lfr_engine_eco,timed_endpoints,19706
 lfr_engine_eco,wire_length_um,2.74001e+06
+lfr_engine_fast,bench_lane_cycles,144
+lfr_engine_fast,cell_area_um2,560075
+lfr_engine_fast,core_area_um2,7.01469e+06
+lfr_engine_fast,die_area_um2,7.12845e+06
+lfr_engine_fast,excepted_endpoints,51
+lfr_engine_fast,exceptions,13
+lfr_engine_fast,hold_slack_ns,0.083303
+lfr_engine_fast,max_delays_ns,60
+lfr_engine_fast,period_ns,10
+lfr_engine_fast,power_mw,145.315
+lfr_engine_fast,setup_slack_ns,0.424299
+lfr_engine_fast,synth_cells,65758
+lfr_engine_fast,timed_endpoints,19670
+lfr_engine_fast,wire_length_um,2.7725e+06
