@@ -285,8 +285,11 @@ and its cells take 16.5% less area. Its tree is worse. The bare tree of
 release 1.2), so the balancing added 486 delay cells and the mean insertion
 rose by 1.09 ns, which costs 1.6 mW of clock power and, at 0.10 ns a
 nanosecond of insertion, about 0.1 ns on the port paths; the worst path is
-now the view stream at +0.168 ns. Which leaves arrive late, and why on this
-placement, was not analysed. ``signoff/pending`` carries the derivative's
+now the view stream at +0.168 ns. The tree stage's log shows longer edges in the
+upper tree, 954, 1,131 and 1,053 um at levels 4 to 6 (526, 529 and 882 um
+in release 1.2), so the leaf groups stand further apart on this placement;
+which leaves arrive late, and why the placement spreads them so, was not
+analysed further. ``signoff/pending`` carries the derivative's
 two tree rows with these figures.
 
 Pictures
@@ -303,6 +306,21 @@ stage's database, and its final layout (``make image_final``).
 
 .. image:: release-11-fast-layout.png
    :width: 80%
+
+Release bars
+------------
+
+``make -j2 release_fast release_compact`` ran from 10:44 to 11:54 UTC in
+the same clone, on the same builds, against the figures that the recorded
+start wrote::
+
+    PASS  drc          3 of 3 items passed, 3280 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lfr_engine_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 4170 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lfr_engine_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Records
 -------
