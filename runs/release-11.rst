@@ -287,10 +287,47 @@ rose by 1.09 ns, which costs 1.6 mW of clock power and, at 0.10 ns a
 nanosecond of insertion, about 0.1 ns on the port paths; the worst path is
 now the view stream at +0.168 ns. The tree stage's log shows longer edges in the
 upper tree, 954, 1,131 and 1,053 um at levels 4 to 6 (526, 529 and 882 um
-in release 1.2), so the leaf groups stand further apart on this placement;
-which leaves arrive late, and why the placement spreads them so, was not
-analysed further. ``signoff/pending`` carries the derivative's
-two tree rows with these figures.
+in release 1.2), and the tree has 15 levels of clock cells from the port
+where release 1.2's had 13 (the pictures below).
+
+The pictures were drawn after the start, by ``make VARIANT=compact
+tree_picture THREADS=1`` on copies of the two releases' ``cts.odb`` in a
+folder of their own. Their data files show where the extra levels go: 59
+registers stand in the 73 um strip between the south bank row and the die's
+south edge (centre below y = 73.16 um), against 4 in release 1.2. They are
+the sequencer's ``bank_read_address`` and ``next_address`` bits, the two
+reset synchronisers, two of the loader's ``bank_write_enable`` bits and two
+``third_geometry`` bits; in release 1.2 only the four synchroniser stages
+stood there. The count is this query on each data file::
+
+    awk '$1=="cell" && ($5+$7)/2<73.16 && $3 ~ /df/' build/.../tree_picture.txt
+
+The tree reaches that strip by edges that run under the bank row, with
+repeaters (58 clock cells stand in the strip, 14 in release 1.2), and the
+balancing then raises every other leaf to those branches. This is read from
+the placement and the tree's shape only: the bare tree's arrivals were not
+timed leaf by leaf, so that these leaves are the latest is an inference.
+Run ``compact-4`` (commit 0103687, before the flow mode's reset
+exception) built the same tree in its tree stage's log, level for level,
+with the same bare-tree arrivals of 4.199 to 6.174 ns, so the exception did
+not move it. The stages from detailed placement to the tree's repair are
+unchanged since release 1.2 (``git diff ac98985 6737435`` on their
+scripts), and the guidance's rewrite gives the same seeds as release 1.2's
+log: the placement setting (the placer's repair kept only below an overflow
+of 0.3) is the change that put the address registers beside the banks'
+pins. No tree or placement change was tried for it in this release.
+``signoff/pending`` carries the derivative's two tree rows with these
+figures.
+
+.. image:: release-10-compact-clock-tree.png
+   :width: 100%
+
+The derivative's tree in release 1.2 (run ``release-10``, ``cts.odb``).
+
+.. image:: release-11-compact-clock-tree.png
+   :width: 100%
+
+The derivative's tree in release 1.3 (run ``release-11``, ``cts.odb``).
 
 Pictures
 --------
