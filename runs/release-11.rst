@@ -292,21 +292,46 @@ where release 1.2's had 13 (the pictures below).
 
 The pictures were drawn after the start, by ``make VARIANT=compact
 tree_picture THREADS=1`` on copies of the two releases' ``cts.odb`` in a
-folder of their own. Their data files show where the extra levels go: 59
-registers stand in the 73 um strip between the south bank row and the die's
-south edge (centre below y = 73.16 um), against 4 in release 1.2. They are
-the sequencer's ``bank_read_address`` and ``next_address`` bits, the two
-reset synchronisers, two of the loader's ``bank_write_enable`` bits and two
-``third_geometry`` bits; in release 1.2 only the four synchroniser stages
-stood there. The count is this query on each data file::
+folder of their own, and ``scripts/tree_leaves.py`` read their data files
+(``tree_picture.txt``)::
 
-    awk '$1=="cell" && ($5+$7)/2<73.16 && $3 ~ /df/' build/.../tree_picture.txt
+    scripts/tree_leaves.py BUILD/tree_picture.txt --below 73.16
 
-The tree reaches that strip by edges that run under the bank row, with
-repeaters (58 clock cells stand in the strip, 14 in release 1.2), and the
-balancing then raises every other leaf to those branches. This is read from
-the placement and the tree's shape only: the bare tree's arrivals were not
-timed leaf by leaf, so that these leaves are the latest is an inference.
+It walks the tree down from ``clk_root_buffer``, counts the balancing cells
+above each leaf driver, names the leaf drivers that have none, and lists the
+registers whose centre lies below the south bank row (y = 73.16 um).
+
+.. list-table:: The derivative's tree at the tree stage (``scripts/tree_leaves.py``)
+   :header-rows: 1
+
+   * - Figure
+     - release-10
+     - release-11
+   * - Leaf drivers with registers
+     - 803
+     - 816
+   * - Leaf drivers with no balancing cell above them
+     - 98: 25 leaf buffers of the output FIFO east of the banks, 71 clock
+       gates of the lanes and 2 of the gather
+     - 2: ``clock_leaf_134`` at (2156, 53) um and ``clock_leaf_86`` at
+       (1656, 64) um, both in the strip under the south bank row
+   * - Leaf drivers with 2 or more balancing cells above them
+     - 34
+     - 810
+   * - Registers between the south bank row and the die's edge
+     - 4, the two reset synchronisers
+     - 59: 27 ``bank_read_address`` and 24 ``next_address`` bits of the
+       sequencer, the two reset synchronisers, two of the loader's
+       ``bank_write_enable`` and two ``third_geometry`` bits
+
+The balancing leaves the latest leaves without a delay cell and delays the
+rest up to them, so the latest leaves of release 1.3's bare tree are the two
+in the strip, which clock sequencer registers. The tree reaches the strip by
+edges that run under the bank row, with repeaters, and every other leaf is
+then delayed to match. The bare tree's arrivals themselves were not timed
+leaf by leaf, and the balancing also spares leaves within its tolerance of
+the latest.
+
 Run ``compact-4`` (commit 0103687, before the flow mode's reset
 exception) built the same tree in its tree stage's log, level for level,
 with the same bare-tree arrivals of 4.199 to 6.174 ns, so the exception did
