@@ -430,7 +430,10 @@ run ``fast-2b``'s own log.
        after its routes' estimate.
      - Run ``stage-order``: on release-10's final databases the stages' slack
        equals sign-off's (+0.720, +0.588, +0.256 ns; hold +0.076, +0.076,
-       +0.084 ns), against +0.789, +0.657 and +0.195 ns in the old order
+       +0.084 ns), against +0.789, +0.657 and +0.195 ns in the old order;
+       run ``release-11``: on release 1.3's final databases the stages read
+       +0.699, +0.598 and +0.171 ns where sign-off reads +0.699, +0.597 and
+       +0.168 ns
    * - R37
      - The compact derivative draws 12.6 mW more than the base on the same
        workload with less clock power. Its seeded placement starts below the
@@ -441,7 +444,10 @@ run ``fast-2b``'s own log.
        only below an overflow of 0.3.
      - Run ``compact-power`` (breakdown by kind, cell kind and unit from
        release-10's sign-off reports, and a trial through repair); run
-       ``compact-4``
+       ``compact-4``; run ``release-11``: the derivative signs off at
+       126.1 mW on the workload (136.8 mW in release 1.2), and its tree is
+       worse (5.965 ns of mean insertion, 486 delay cells), since 59
+       registers now stand under the south bank row
    * - R38
      - In the flow's own mode ``scan_mode`` is free, so the core reset's scan
        bypass is open and the one-period bound on the raw ``rst_n`` held the

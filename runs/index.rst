@@ -380,14 +380,14 @@ Records
      - 3,254,351 um2 of cells (release-10: 3,363,944); wire 3,804,742 um (4,020,561)
 
    * - ``release-11``
-     - 6737435, 7 threads, first start (speed grade and compact derivative)
-     - sign-off of release 1.3's speed grade and compact derivative
-     - +0.424 speed grade at 10.0 ns; +0.168 derivative
+     - 6737435, 7 threads, two starts in one clone (speed grade and compact derivative, then base and ECO revision)
+     - sign-off of release 1.3's four configurations, release bars on all four
+     - +0.699 base, +0.597 ECO, +0.168 derivative (func, ss_100C_1v60); +0.424 speed grade at 10.0 ns
      - 0.000
-     - +0.083 speed grade; +0.089 derivative
+     - +0.075 base, +0.075 ECO, +0.089 derivative, +0.083 speed grade
      - 0 GCells
-     - clean
-     - speed grade 560,075 um2 of cells, 18.26 mW clock power (goal 21.6), ``SIGNOFF PASS lfr_engine_fast: 29 passed``; derivative 126.1 mW on the workload (136.8 in release 1.2), ``SIGNOFF PASS lfr_engine_compact: 29 passed``
+     - 0 router violations, DRC and LVS clean in all four
+     - ``SIGNOFF PASS`` on all four (29, 30, 29, 29 passed); speed grade 18.26 mW clock power (goal 21.6); derivative 126.1 mW on the workload (136.8 in release 1.2); ECO 120 cells added
 
 .. toctree::
 

@@ -1,5 +1,5 @@
-Run release-11: release 1.3, first start, the speed grade and the compact derivative
-====================================================================================
+Run release-11: release 1.3, four configurations in two starts at one commit
+==============================================================================
 
 Release 1.3 builds and signs off four configurations at commit 6737435:
 the base, the ECO revision, the compact derivative and the speed grade
@@ -9,9 +9,11 @@ wires (run ``stage-order``) and the flow's own mode drops the raw reset's
 paths through the scan bypass (design review row R38); the derivative's
 placement keeps its repair only below an overflow of 0.3 (run
 ``compact-power``), and the grade is new. The builds run in two starts at
-that commit, in a clone of the repository under ``/var/cache`` with an
-empty build folder: this first start built the speed grade and the
-derivative, and a second start builds the base and the ECO revision.
+that commit, in one clone of the repository under ``/var/cache`` with an
+empty build folder: the first start built the speed grade and the
+derivative on 2026-12-26 from 07:31 to 11:54 UTC, and the second start the
+base and the ECO revision from 13:07 to 17:35 UTC on the same day, in the
+next session (section Second start).
 
 The first start ran from 07:31 UTC on 2026-12-26::
 
@@ -384,10 +386,282 @@ start wrote::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS lfr_engine_fast: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Second start
+------------
+
+The second start ran in the same clone, still at commit 6737435 with the
+first start's builds in place, from 13:07 UTC on 2026-12-26::
+
+    make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--record
+    make release_base
+    make release_eco
+
+``make release_base`` ran beside the ECO revision's sign-off, from 16:01
+UTC, once the base's sign-off had written its figures, and ``make
+release_eco`` after the ECO revision's sign-off had ended; the two targets
+are what ``make release`` runs one after the other. No file of the clone
+changed during the start; its ``runs/signoff.csv`` was copied into the
+repository afterwards.
+
+.. list-table:: Seconds a stage, 7 threads
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - ECO revision
+   * - Synthesis
+     - 86
+     - 84
+   * - Placement
+     - 954
+     - the base's
+   * - Tree and its repair
+     - 338
+     - the base's
+   * - Global route
+     - 813
+     - the base's
+   * - Detailed route
+     - 2,932
+     - the base's
+   * - Timing ECO
+     - 1,006
+     - 673, after 1,375 of functional ECO
+   * - Sign-off with its own checks
+     - 15:01 to 16:00 UTC
+     - 15:48 to 16:48 UTC
+
+The base's global route read +0.143 ns of setup after its repair, at no
+overflow. Antenna checks, from the stages' logs: the base's detailed route
+51 nets, 1, then 0, and its timing ECO 1, then 0; the ECO revision's
+functional ECO 1, then 0, and its timing ECO 0.
+
+Sign-off of the base
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff/lfr_engine.toml``::
+
+    PASS  lvs          11 of 11 items passed, 1586 s
+    PASS  drc          3 of 3 items passed, 2998 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_lane_cycles=144 synth_cells=65758 die_area_um2=7.1285e+06 core_area_um2=7.0147e+06 cell_area_um2=5.5248e+05 wire_length_um=2.7347e+06 power_mw=125.18 period_ns=12 setup_slack_ns=0.69879 hold_slack_ns=0.075277 timed_endpoints=19674 exceptions=13 excepted_endpoints=51 max_delays_ns=62
+    SIGNOFF PASS lfr_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/lfr_engine_eco.toml``::
+
+    PASS  frozen       7 of 7 items passed, 462 s
+    PASS  lvs          11 of 11 items passed, 1672 s
+    PASS  drc          3 of 3 items passed, 3084 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lfr_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its ``frozen`` figures: 120 cells added, 0 moved, 0 resized, 12 removed
+(release 1.2: 119 added). The functional ECO added 110 of them and the
+timing ECO 10.
+
+Every other check of both (size, structure, crossings, placement, grid,
+antenna, parasitics, electrical, slack, corners, macros, routing,
+constrained, clocks, sdc, exceptions, power, ir, bench, coverage, mutants,
+equiv, gatesim, rtl) passed, and none failed in the start's log. The
+project's own checks passed on each: ``XCHECK PASS`` for the four-state
+reset check and for the ready edge check on its RTL, ``SCAN PASS`` through
+all nine chains of its final database, and the floorplan check; make
+printed ``[make] signoff_base passed``, ``[make] signoff_eco passed`` and
+``[make] signoff passed for both revisions``.
+
+.. list-table:: Sign-off figures of both revisions, release 1.2 and release 1.3 (``report.json``)
+   :header-rows: 1
+
+   * - Figure
+     - Base, release-10
+     - Base, release-11
+     - ECO revision, release-10
+     - ECO revision, release-11
+     - Limit or target
+   * - Setup WNS, func, ss_100C_1v60
+     - +0.720 ns
+     - +0.699 ns (``view_first`` into ``fill_free``)
+     - +0.588 ns
+     - +0.597 ns (``out_credit``)
+     - 0
+   * - Setup WNS, shift, ss_100C_1v60
+     - +10.078 ns
+     - +10.088 ns
+     - +10.031 ns
+     - +10.053 ns
+     - 0
+   * - Hold WNS, ff_n40C_1v95, both modes
+     - +0.076 ns
+     - +0.075 ns
+     - +0.076 ns
+     - +0.075 ns
+     - 0
+   * - Advance decision (``reports/advance_path.txt``)
+     - +0.999 ns
+     - +0.979 ns
+     - +0.588 ns
+     - +0.597 ns
+     - 0
+   * - Port registers against the mean arrival (``port_skew_ns``)
+     - 0.209 ns
+     - 0.219 ns
+     - 0.209 ns
+     - 0.219 ns
+     - 0.5 ns
+   * - Clock network power on the workload, tt_025C_1v80
+     - 14.84 mW
+     - 14.85 mW
+     - 14.85 mW
+     - 14.86 mW
+     - 18.0 mW
+   * - ``clk`` mean insertion, ss_100C_1v60
+     - 4.685 ns, not met
+     - 4.668 ns, not met
+     - 4.685 ns, not met
+     - 4.668 ns, not met
+     - 3.5 ns (the project's own)
+   * - ``clk`` spread over register and SRAM clock pins
+     - 0.416 ns
+     - 0.423 ns
+     - 0.416 ns
+     - 0.423 ns
+     - 0.5 ns (the project's own)
+   * - Delay cells in the clock trees
+     - 265, not met
+     - 265, not met
+     - 265, not met
+     - 265, not met
+     - 60 (the project's own)
+   * - Worst clock-cell input slew, ss_100C_1v60
+     - 0.335 ns
+     - 0.331 ns
+     - 0.335 ns
+     - 0.331 ns
+     - 0.4 ns (the project's own)
+   * - Clock-pin slew at tt_025C_1v80
+     - 114.1 ps
+     - 114.0 ps
+     - 114.1 ps
+     - 114.0 ps
+     - 150 ps (135 ps the project's own)
+   * - IR drop
+     - 0.86% (15.6 mV)
+     - 0.86% (15.6 mV)
+     - 0.87% (15.6 mV)
+     - 0.87% (15.6 mV)
+     - 3%
+   * - Power on the workload, tt_025C_1v80
+     - 125.2 mW
+     - 125.2 mW
+     - 125.2 mW
+     - 125.2 mW
+     - none set
+   * - Synthesized and placed cells, ``utilisation_pct``
+     - 65,758, 79,009, 46.7
+     - 65,758, 79,041, 46.7
+     - 65,048, 79,117, 46.7
+     - 65,048, 79,151, 46.7
+     - 70,000 synthesized
+   * - Cell area
+     - 552,270 um2
+     - 552,480 um2
+     - 553,367 um2
+     - 553,585 um2
+     - 
+   * - Routed wire
+     - 2.73 m
+     - 2.73 m
+     - 2.74 m
+     - 2.74 m
+     - 
+
+The clock figures come from ``report.json`` (insertion, spread, port
+registers, clock-pin slew) and from ``reports/final_report.txt`` (delay
+cells, clock-cell input slew). The layouts differ from release 1.2's, as
+the routed stages now read their constraints after the wires and the
+flow's mode drops the raw reset's bypass paths, but the figures move by a
+few picoseconds and a few dozen cells: the base's worst setup path is now
+the view stream at +0.699 ns, and the advance decision from ``out_credit``
+reads +0.979 ns.
+
+The stages' own slack now reads as sign-off does on all four final
+databases. ``scripts/stage_slack.tcl`` with ``ORDER=after``, 2 threads,
+after the start, prints the slack line of the flow's mode with the
+constraints read after the extraction, as the timing ECO and the
+functional ECO now do:
+
+.. list-table:: Stage slack against sign-off on run ``release-11``'s final databases (ns)
+   :header-rows: 1
+
+   * - Configuration
+     - Stage setup, ss_100C_1v60
+     - Sign-off setup, func
+     - Stage hold, ff_n40C_1v95
+     - Sign-off hold
+   * - Base
+     - +0.699
+     - +0.699
+     - +0.075
+     - +0.075
+   * - ECO revision
+     - +0.598
+     - +0.597
+     - +0.075
+     - +0.075
+   * - Compact derivative
+     - +0.171
+     - +0.168
+     - +0.089
+     - +0.089
+   * - Speed grade
+     - +0.316
+     - +0.424
+     - +0.081
+     - +0.083
+
+The grade's stage reads lower since the flow's mode also times the scan
+inputs at the func period, which sign-off times in ``shift`` at 50 ns; the
+others agree within 3 ps.
+
+The base's cells by unit on its final database (``make unit_picture
+STAGE=final THREADS=1`` on a copy of ``final.odb`` in a folder of its own,
+after the start) and its final layout (``make image_final`` in the start):
+
+.. image:: release-11-base-units.png
+   :width: 100%
+
+.. image:: release-11-base-layout.png
+   :width: 80%
+
+Release bars of the second start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release_base`` ran from 16:01 to 16:48 UTC and ``make
+release_eco`` from 16:48 to 17:35 UTC, on the same builds, against the
+figures that the recorded start wrote::
+
+    PASS  drc          3 of 3 items passed, 2801 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lfr_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 2812 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS lfr_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Records
 -------
 
-``runs/signoff.csv`` now holds 14 figures of ``lfr_engine_fast`` (new) and
-14 of ``lfr_engine_compact`` (renewed) from this start. The rows of
-``lfr_engine`` and ``lfr_engine_eco`` are still release 1.2's, until the
-second start records them.
+``runs/signoff.csv`` holds the figures of all four configurations from
+release 1.3: 14 of ``lfr_engine`` and 15 of ``lfr_engine_eco`` from the
+second start, and 14 of ``lfr_engine_fast`` (new) and 14 of
+``lfr_engine_compact`` (renewed) from the first. The clone's
+``signoff/pending`` held the project's own four rows of release 1.2 in both
+starts; the grade's two tree rows were added to the repository after the
+first start, and the base's two rows now cite this run. The sign-off
+command does not judge rows under keys without a colon, and the release
+bars, which allow nothing open, passed with them in place.
