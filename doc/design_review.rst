@@ -223,7 +223,8 @@ run ``fast-2b``'s own log.
      - The derivative is not a deliverable and changes none of its
        targets. The base and the ECO revision keep their outline and
        ``make signoff``, and the derivative has ``make signoff_compact``,
-       ``make release_compact`` and its own status in the README.
+       ``make release_compact`` and its own status in the Derivatives
+       document.
      - The release run gives the deliverables' verdicts and the
        derivative's apart, and ``make check_floorplan`` still holds the
        base to 46% and 1.6:1 (on ``release-9``'s base database all 20 items pass under the base's settings)
