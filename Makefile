@@ -40,6 +40,7 @@ COMMON := flow/config.tcl $(VARIANT_SETTINGS) flow/open.tcl flow/lfr_engine.sdc 
 STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
+.PHONY: base_digest check_base_digest metal_change metal_gds check_base_layers metal_views metal_final_report signoff_metal release_metal
 .PHONY: strip_demand gate_groups path_classes class_table check_cases bench_fast ci_function ci_base ci_compact signoff_compact release_compact signoff_fast release_fast clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
@@ -102,7 +103,7 @@ $(eval $(call physical_stage,macros,$(BUILD)/floorplan.odb))
 $(eval $(call physical_stage,pins,$(BUILD)/macros.odb))
 $(eval $(call physical_stage,pdn,$(BUILD)/pins.odb))
 $(eval $(call physical_stage,scan,$(BUILD)/pdn.odb))
-$(eval $(call physical_stage,place,$(BUILD)/scan.odb flow/guidance.tcl flow/anchors.tcl flow/queries.tcl))
+$(eval $(call physical_stage,place,$(BUILD)/scan.odb flow/guidance.tcl flow/anchors.tcl flow/queries.tcl flow/spares.tcl flow/groups.tcl))
 # Scan chains, stitched by placement
 chains: $(BUILD)/chains.odb
 $(STAMPS)/chains.sha: $(BUILD)/place.odb flow/scan_chains.tcl $(COMMON) FORCE
@@ -311,16 +312,16 @@ endef
 $(eval $(call final_report_rules,$(BUILD)))
 final_report: $(BUILD)/reports/final_report.txt
 
-# Whole sign-off of both revisions, each followed by the project's own checks
+# Whole sign-off of the base and both ECO revisions, each followed by the project's own checks
 # SIGNOFF_FLAGS can add --record, which renews the rows of each configuration's name in runs/signoff.csv.
 # The sign-off command takes --record and --release only in runs of their own: make release applies
 # the release bars after a recorded make signoff.
-# Each revision is built and judged even when the other failed, and the target fails if either did.
-# With -j2 the ECO revision's sources and synthesis run beside the base's stages, and its ECO stage
-# beside the base's views and sign-off; -k carries on with one revision when the other fails.
+# Each revision is built and judged even when another failed, and the target fails if any did.
+# With -j3 the ECO revisions' sources and synthesis run beside the base's stages, and their ECO stages
+# beside the base's views and sign-off; -k carries on with the others when one fails.
 signoff:
-	@$(MAKE) -k signoff_base signoff_eco || { echo "[make] signoff failed for at least one revision"; exit 1; }
-	@echo "[make] signoff passed for both revisions"
+	@$(MAKE) -k signoff_base signoff_eco signoff_metal || { echo "[make] signoff failed for at least one revision"; exit 1; }
+	@echo "[make] signoff passed for the three revisions"
 
 # The project's own checks of one revision, in a recipe that lists failures in the shell variable failed
 # The arguments are the revision's RTL files and its build folder.
@@ -385,7 +386,7 @@ $(ECO_SRC)/design.json: design.json $(RTL) $(ECO_PATCHES) $(wildcard tb/* model/
 # The stage keeps the base placement and clock tree, and is judged by signoff/lfr_engine_eco.toml.
 ECO ?= build/eco
 ifneq ($(VARIANT),)
-ifneq ($(filter eco% signoff signoff_eco release release_eco,$(MAKECMDGOALS)),)
+ifneq ($(filter eco% metal% signoff signoff_eco signoff_metal release release_eco release_metal,$(MAKECMDGOALS)),)
 $(error VARIANT=$(VARIANT) builds the derivative, which does not carry the late change)
 endif
 endif
@@ -450,14 +451,67 @@ signoff_eco: $(ECO)/frozen.toml $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO
 	  if [ -n "$$failed" ]; then echo "[make] signoff_eco failed:$$failed"; exit 1; fi; \
 	  echo "[make] signoff_eco passed"
 
-# Release bars on both revisions, against the figures in runs/signoff.csv
+# Metal-only ECO revision: the late change wired onto the base's spare cells, only wires and vias changed
+# The stage starts from the base's final database only when its base layers match the digest of the
+# released base, and maps the functional revision's resynthesized netlist onto the spare types.
+METAL ?= build/eco_metal
+METAL_STAMPS := $(METAL)/stamps
+BASE_DIGEST ?= eco/base_layers.txt
+PYTHON_EXE ?= python3
+ifeq ($(abspath $(BUILD)),$(abspath $(METAL)))
+$(error BUILD is the metal-only revision's folder, whose database only its stage writes)
+endif
+base_digest: $(BUILD)/final.odb scripts/base_digest.py
+	python3 scripts/base_digest.py write --def $(BUILD)/final.def --out $(BASE_DIGEST)
+check_base_digest: $(BUILD)/final.odb scripts/base_digest.py
+	python3 scripts/base_digest.py check --def $(BUILD)/final.def --digest $(BASE_DIGEST)
+$(METAL_STAMPS)/change.sha: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/scan_chains.txt $(ECO)/synth.v $(BASE_DIGEST) \
+  scripts/base_digest.py flow/metal_eco.tcl flow/eco_start.tcl flow/eco_patch.py flow/advance.tcl flow/antennas.tcl $(COMMON) FORCE
+	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
+$(METAL)/final.odb $(METAL)/crossing.toml &: $(METAL_STAMPS)/change.sha
+	@mkdir -p $(METAL)/logs
+	python3 scripts/base_digest.py check --def $(BUILD)/final.def --digest $(BASE_DIGEST) 2>&1 | tee $(METAL)/logs/base_digest.log
+	$(call run_stage,metal_eco,ECO_DIR=$(METAL) NEW_NETLIST=$(ECO)/synth.v $(OPENROAD_RUN) flow/metal_eco.tcl,$(METAL))
+	cp $(BUILD)/scan_chains.txt $(METAL)/scan_chains.txt
+$(eval $(call final_extraction,$(METAL),$(METAL_STAMPS)))
+metal_change: $(METAL)/final.odb
+
+# GDS of the metal-only revision, and the check that its layers below mcon equal the base's
+metal_gds: $(METAL)/final.gds
+$(METAL_STAMPS)/gds.sha: $(METAL)/final.odb flow/gds.py FORCE
+	$(call hash_stamp,$(shell $(KLAYOUT) -v))
+$(METAL)/final.gds: $(METAL_STAMPS)/gds.sha
+	$(call run_stage,metal_gds,$(KLAYOUT) -zz -r flow/gds.py -rd build_dir=$(METAL) -rd def_file=$(METAL)/final.def -rd gds_file=$@ -rd sram_lefs="$(SRAM_LEFS)" -rd sram_names="$(SRAMS)",$(METAL))
+check_base_layers: $(METAL)/final.gds $(BUILD)/final.gds scripts/gds_base_layers.py
+	$(PYTHON_EXE) scripts/gds_base_layers.py --base $(BUILD)/final.gds --revision $(METAL)/final.gds --top lfr_engine
+
+# Hand-off views and routed figures of the metal-only revision
+$(eval $(call view_rules,$(METAL),$(METAL_STAMPS)))
+metal_views: $(METAL)/views/manifest.txt
+$(eval $(call final_report_rules,$(METAL)))
+metal_final_report: $(METAL)/reports/final_report.txt
+
+# Metal-only revision: sign-off, then the project's own checks, the base digest and the layer check among them
+SIGNOFF_METAL_OUT ?= build/signoff/eco_metal
+signoff_metal: $(METAL)/crossing.toml $(METAL)/final.gds $(METAL)/views/manifest.txt $(METAL)/reports/final_report.txt $(BUILD)/final.gds $(ECO_SRC)/design.json
+	@failed=""; \
+	  signoff run signoff/lfr_engine_eco_metal.toml -D build=$(METAL) -D base=$(BUILD) -D eco=$(ECO) --out $(SIGNOFF_METAL_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	  $(call own_checks,$(ECO_RTL),$(METAL)); \
+	  python3 scripts/base_digest.py check --def $(BUILD)/final.def --digest $(BASE_DIGEST) || failed="$$failed base_digest"; \
+	  $(PYTHON_EXE) scripts/gds_base_layers.py --base $(BUILD)/final.gds --revision $(METAL)/final.gds --top lfr_engine || failed="$$failed base_layers"; \
+	  if [ -n "$$failed" ]; then echo "[make] signoff_metal failed:$$failed"; exit 1; fi; \
+	  echo "[make] signoff_metal passed"
+
+# Release bars on the three revisions, against the figures in runs/signoff.csv
 release_base: $(BUILD)/final.gds $(VIEWS)/manifest.txt $(BUILD)/reports/final_report.txt
 	signoff run $(CONFIG) --release --out build/signoff/release_$(or $(VARIANT),base)
 release_eco: $(ECO)/frozen.toml $(ECO)/final.gds $(ECO)/views/manifest.txt $(ECO)/reports/final_report.txt $(ECO_SRC)/design.json
 	signoff run signoff/lfr_engine_eco.toml -D build=$(ECO) -D base=$(BUILD) --release --out build/signoff/release_eco
+release_metal: $(METAL)/crossing.toml $(METAL)/final.gds $(METAL)/views/manifest.txt $(METAL)/reports/final_report.txt $(ECO_SRC)/design.json
+	signoff run signoff/lfr_engine_eco_metal.toml -D build=$(METAL) -D base=$(BUILD) -D eco=$(ECO) --release --out build/signoff/release_eco_metal
 release:
-	@$(MAKE) -k release_base release_eco || { echo "[make] release failed for at least one revision"; exit 1; }
-	@echo "[make] release bars passed for both revisions"
+	@$(MAKE) -k release_base release_eco release_metal || { echo "[make] release failed for at least one revision"; exit 1; }
+	@echo "[make] release bars passed for the three revisions"
 
 # Compact derivative: the base's stages with VARIANT=compact in build/lfr_engine_compact, its
 # sign-off on signoff/lfr_engine_compact.toml with the project's own checks, and its release bars

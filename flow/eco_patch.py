@@ -76,13 +76,16 @@ def compile_function(text):
 class Netlist:
     """A flat gate-level netlist: instances, their pin connections, and nets by name."""
 
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, exclude=()):
         self.cells = cells
         self.instances = {}
         self.ports = {}
         self.vectors = {}
         self.aliases = []
         self.read(path)
+        self.excluded = [name for name in self.instances if any(fnmatch.fnmatchcase(name, pattern) for pattern in exclude)]
+        for name in self.excluded:
+            del self.instances[name]
         self.drivers = {}
         self.loads = defaultdict(list)
         for name, (master, pins) in self.instances.items():
@@ -307,6 +310,29 @@ def compile_functions(cells):
     return functions
 
 
+# Nets that some start nets reach through buffers and combinational cells, the start nets included
+def combinational_cone(netlist, cells, starts):
+    cone = set()
+    frontier = list(starts)
+    while frontier:
+        net = frontier.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        for instance, load_pin in netlist.loads[net]:
+            if instance == "":
+                continue
+            master, pins = netlist.instances[instance]
+            if master == "$buffer":
+                frontier.append(pins["X"])
+                continue
+            cell = cells.get(master)
+            if cell is None or cell["state"]:
+                continue
+            frontier += [pins[output] for output in cell["outputs"] if output in pins]
+    return cone
+
+
 # Registers and their compared pins
 def state_instances(netlist):
     """Instances that hold state or are black boxes: flip-flops, clock gates, macros."""
@@ -342,14 +368,25 @@ def main():
     parser.add_argument("--abc", default="yosys-abc", help="ABC program that maps the copied logic again")
     parser.add_argument("--dont-use", nargs="*", default=[], help="cells that the new mapping may not use")
     parser.add_argument("--work", help="folder for the mapping's files")
+    parser.add_argument("--exclude", nargs="*", default=[],
+                        help="base instances that the patch neither reuses nor compares (spare cells)")
+    parser.add_argument("--only-cells", nargs="*", default=[],
+                        help="the only cells that the mapping may use (a metal-only change: the spare types)")
+    parser.add_argument("--inverter", default=INVERTER, help="inverter of an inverted base net")
+    parser.add_argument("--select", nargs="*", default=[],
+                        help="late base nets that only select, at the outputs, between cofactors of the rest")
+    parser.add_argument("--select-cell", default="sky130_fd_sc_hd__mux2_1", help="the select's cell, with A0, A1, S and X")
     arguments = parser.parse_args()
+    if (arguments.only_cells or arguments.select) and not arguments.arrivals:
+        raise SystemExit("[eco_patch] --only-cells and --select need the mapping again, so --arrivals")
 
     cells = read_liberty(arguments.liberty)
     functions = compile_functions(cells)
     stage("%d Liberty cells read" % len(cells))
-    base = Netlist(arguments.base, cells)
+    base = Netlist(arguments.base, cells, arguments.exclude)
     new = Netlist(arguments.new, cells)
-    stage("base netlist %d instances, new netlist %d instances" % (len(base.instances), len(new.instances)))
+    stage("base netlist %d instances (%d excluded), new netlist %d instances" % (
+        len(base.instances), len(base.excluded), len(new.instances)))
 
     # Signatures of both netlists from the same sources
     base_values = simulate(base, 1, functions)
@@ -446,31 +483,28 @@ def main():
     stage("%d base nets get a new driver, %d pins are connected again" % (len(redrive), len(reconnect)))
 
     # Base nets that the redriven nets feed change function, so the patch cannot reuse them
-    changing = set()
-    frontier = list(redrive)
-    while frontier:
-        net = frontier.pop()
-        if net in changing:
-            continue
-        changing.add(net)
-        for instance, load_pin in base.loads[net]:
-            if instance == "":
-                continue
-            master, pins = base.instances[instance]
-            if master == "$buffer":
-                frontier.append(pins["X"])
-                continue
-            cell = cells.get(master)
-            if cell is None or cell["state"]:
-                continue
-            frontier += [pins[output] for output in cell["outputs"] if output in pins]
+    changing = combinational_cone(base, cells, list(redrive))
 
     # Index the base nets that the patch may reuse: signals, not ports, clocks or supplies
     index = defaultdict(list)
     for net, value in base_values.items():
-        if net in changing or net_info.get(net, ("",))[0] != "SIGNAL":
+        if net in changing or net not in base.drivers or net_info.get(net, ("",))[0] != "SIGNAL":
             continue
         index[value].append(net)
+
+    # Nets of the new netlist that a select reaches, which the patch copies down to the select itself
+    # The select then reaches the copied logic only as the base's copy of its port, nearest the logic.
+    for net in arguments.select:
+        if net not in new.ports and net not in new.drivers:
+            raise SystemExit("[eco_patch] select %s is no net of the new netlist" % net)
+    select_cone = combinational_cone(new, cells, arguments.select)
+    arguments.select_nets = set()
+    for name in arguments.select:
+        if not index.get(new_values[name]):
+            raise SystemExit("[eco_patch] select %s has no copy among the base's signal nets" % name)
+        arguments.select_nets |= set(index[new_values[name]])
+    if arguments.select:
+        stage("%d nets of the new netlist depend on %s" % (len(select_cone), " ".join(arguments.select)))
 
     # Copy the new logic down to nets that the base already has
     patch = []
@@ -507,11 +541,14 @@ def main():
             copy_cell(driver[0])
             return memo[net]
         value = new_values[net]
-        if index.get(value):
+        if net in arguments.select:
             memo[net] = ("base", index[value])
             return memo[net]
-        if index.get(~value & MASK):
-            entry = {"name": new_name("cell"), "master": INVERTER, "pins": {}, "flop": False, "copied": False}
+        if index.get(value) and net not in select_cone:
+            memo[net] = ("base", index[value])
+            return memo[net]
+        if index.get(~value & MASK) and net not in select_cone:
+            entry = {"name": new_name("cell"), "master": arguments.inverter, "pins": {}, "flop": False, "copied": False}
             entry["pins"]["A"] = ("base", index[~value & MASK])
             entry["pins"]["Y"] = ("net", new_name("net"))
             patch.append(entry)
@@ -668,39 +705,107 @@ def remap(patch, reconnections, net_info, start, arguments, new_name):
             return arrivals.get(nearest, 0.0)
         return arrivals.get(target, 0.0)
 
-    # Write the logic with its input arrivals, in picoseconds
+    # Order the gates from the inputs
     work = arguments.work or "."
     blif = "%s/remap_in.blif" % work
-    mapped_blif = "%s/remap_out.blif" % work
-    with open(blif, "w") as handle:
-        handle.write(".model patch\n.inputs %s\n.outputs %s\n" % (" ".join(inputs), " ".join(outputs)))
-        for name in inputs:
-            handle.write(".input_arrival %s %.0f %.0f\n" % (name, 1000 * arrival(name), 1000 * arrival(name)))
-        written = set(inputs)
-        pending = list(gates)
-        while pending:
-            ready = [entry for entry in pending if all(
-                signal(connection) in written for pin, connection in entry["pins"].items()
-                if pin not in cells[entry["master"]]["outputs"])]
-            if not ready:
-                raise SystemExit("[eco_patch] the copied logic has a loop")
-            for entry in ready:
-                pins = " ".join("%s=%s" % (pin, signal(connection)) for pin, connection in sorted(entry["pins"].items()))
-                handle.write(".gate %s %s\n" % (entry["master"], pins))
-                written |= {signal(connection) for pin, connection in entry["pins"].items()
-                            if pin in cells[entry["master"]]["outputs"]}
-                pending.remove(entry)
-        handle.write(".end\n")
+    ordered = []
+    written = set(inputs)
+    pending = list(gates)
+    while pending:
+        ready = [entry for entry in pending if all(
+            signal(connection) in written for pin, connection in entry["pins"].items()
+            if pin not in cells[entry["master"]]["outputs"])]
+        if not ready:
+            raise SystemExit("[eco_patch] the copied logic has a loop")
+        for entry in ready:
+            ordered.append(entry)
+            written |= {signal(connection) for pin, connection in entry["pins"].items()
+                        if pin in cells[entry["master"]]["outputs"]}
+            pending.remove(entry)
     latest = max(arrival(name) for name in inputs)
     stage("%d gates with %d inputs and %d outputs to map again, latest input at %.3f ns" % (len(gates), len(inputs), len(outputs), latest))
+
+    # The cells that the mapping may use
+    library = read_liberty([arguments.liberty[0]])
+
+    def allowed(master):
+        if any(fnmatch.fnmatchcase(master, pattern) for pattern in arguments.dont_use):
+            return False
+        return not arguments.only_cells or any(fnmatch.fnmatchcase(master, pattern) for pattern in arguments.only_cells)
+
+    excluded = " ".join("-X %s" % name for name in sorted(library) if not allowed(name))
+
+    # Cofactor the outputs on a late select input, so that it only selects between logic of the other inputs
+    # Each output that the select reaches is written twice, with the select at 0 and at 1, and joins its
+    # two cofactors in the select cell after mapping.
+    selects = [name for name in inputs if by_name[name][0] == "base" and set(by_name[name][1]) & arguments.select_nets]
+    if arguments.select and len(selects) != 1:
+        for name in sorted(inputs, key=arrival, reverse=True)[:12]:
+            stage("input %s at %.3f ns: %s" % (name, arrival(name), " ".join(sorted(by_name[name][1])[:4])))
+        raise SystemExit("[eco_patch] the select nets %s reach the copied logic as %d inputs, not one" % (arguments.select, len(selects)))
+    select = selects[0] if selects else None
+    reached = set()
+    if select:
+        reached.add(select)
+        for entry in ordered:
+            sources = {signal(connection) for pin, connection in entry["pins"].items() if pin not in cells[entry["master"]]["outputs"]}
+            if sources & reached:
+                reached |= {signal(connection) for pin, connection in entry["pins"].items() if pin in cells[entry["master"]]["outputs"]}
+        stage("%s selects at %d of %d outputs" % (" ".join(arguments.select), len([name for name in outputs if name in reached]), len(outputs)))
+    copies = ["c0", "c1"] if select else [""]
+
+    def copy_name(name, copy):
+        if name in inputs and name != select:
+            return name
+        if name == select:
+            return "const_" + copy
+        return name + "__" + copy if copy else name
+
+    # A gate as the rows of its truth table, so that constants can join the logic
+    def cover(entry, copy):
+        cell = cells[entry["master"]]
+        inputs_of = [pin for pin in cell["inputs"] if pin in entry["pins"]]
+        text = ""
+        for output in cell["outputs"]:
+            if output not in entry["pins"]:
+                continue
+            function = compile_function(cell["outputs"][output])
+            rows = []
+            for value in range(1 << len(inputs_of)):
+                pins = {pin: MASK if value >> bit & 1 else 0 for bit, pin in enumerate(inputs_of)}
+                if function(pins) & 1:
+                    rows.append("".join("1" if value >> bit & 1 else "0" for bit in range(len(inputs_of))) + " 1")
+            names = [copy_name(signal(entry["pins"][pin]), copy) for pin in inputs_of + [output]]
+            text += ".names %s\n%s" % (" ".join(names), "".join(row + "\n" for row in rows))
+        return text
+
+    blif_outputs = []
+    for name in outputs:
+        blif_outputs += [copy_name(name, copy) for copy in (copies if name in reached else copies[:1])]
+    with open(blif, "w") as handle:
+        blif_inputs = [name for name in inputs if name != select]
+        handle.write(".model patch\n.inputs %s\n.outputs %s\n" % (" ".join(blif_inputs), " ".join(blif_outputs)))
+        for name in blif_inputs:
+            handle.write(".input_arrival %s %.0f %.0f\n" % (name, 1000 * arrival(name), 1000 * arrival(name)))
+        if select:
+            handle.write(".names const_c0\n.names const_c1\n1\n")
+        for copy in copies:
+            for entry in ordered:
+                handle.write(cover(entry, copy))
+        handle.write(".end\n")
+
+    # The mapped outputs back to the patch's signals, with the select cells
+    def joined(entries):
+        renamed = {copy_name(name, copies[0]): name for name in outputs if name not in reached}
+        result = [(master, {pin: renamed.get(net, net) for pin, net in pins.items()}) for master, pins in entries]
+        for name in outputs:
+            if name in reached:
+                result.append((arguments.select_cell, {"A0": copy_name(name, "c0"), "A1": copy_name(name, "c1"), "S": select, "X": name}))
+        return result
 
     # Map with a few scripts and keep the result whose outputs settle first
     # ABC ignores the arrival times in the file, so each result is judged here by its inputs' arrival
     # and a fixed delay for each level of gates.
-    library = read_liberty([arguments.liberty[0]])
-    excluded = " ".join("-X %s" % name for name in sorted(library)
-                        if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.dont_use))
-
     def settle(entries):
         times = {name: arrival(name) for name in inputs}
         pending = list(entries)
@@ -718,9 +823,12 @@ def remap(patch, reconnections, net_info, start, arguments, new_name):
                 return float("inf")
         return max(times.get(name, float("inf")) for name in outputs)
 
+    # The copied gates compete only where they use allowed cells and need no select
     original = [(entry["master"], {pin: signal(connection) for pin, connection in entry["pins"].items()}) for entry in gates]
-    best = (settle(original), len(original), "copied", original)
-    stage("copied gates: outputs settle at %.3f ns by levels, %d gates" % best[:2])
+    best = (float("inf"), len(original), "none", None)
+    if not select and all(allowed(master) for master, pins in original):
+        best = (settle(original), len(original), "copied", original)
+        stage("copied gates: outputs settle at %.3f ns by levels, %d gates" % best[:2])
     for number, commands in enumerate(REMAP_SCRIPTS):
         mapped_blif = "%s/remap_out_%d.blif" % (work, number)
         script = "read_lib -w %s %s; read_blif %s; %s; topo; write_blif %s" % (
@@ -739,10 +847,15 @@ def remap(patch, reconnections, net_info, start, arguments, new_name):
         if entries is None:
             stage("%s: a constant or a copy at an output, not taken" % commands)
             continue
+        if not all(allowed(master) for master, pins in entries):
+            raise SystemExit("[eco_patch] ABC used a cell outside the allowed ones")
+        entries = joined(entries)
         candidate = (settle(entries), len(entries), commands, entries)
         stage("%s: outputs settle at %.3f ns by levels, %d gates" % (commands, candidate[0], candidate[1]))
         if candidate[:2] < best[:2]:
             best = candidate
+    if best[3] is None:
+        raise SystemExit("[eco_patch] no mapping of the copied logic was taken")
     if best[2] == "copied":
         return patch
     entries = best[3]

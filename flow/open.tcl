@@ -136,12 +136,15 @@ proc require_constrained {report} {
   close $handle
   set unconstrained {}
   set unstitched 0
+  set spare 0
   foreach line $lines {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name]} continue
     set pin [sta::find_pin $name]
     if {$pin ne "NULL" && [$pin net] eq "NULL" && [regexp {/SC[DE]$} $name]} {
       incr unstitched
+    } elseif {[regexp {^spare_\d+_s?df\w+/(D|RESET_B)$} $name]} {
+      incr spare
     } else {
       lappend unconstrained $name
     }
@@ -150,7 +153,7 @@ proc require_constrained {report} {
     puts [join [lrange $unconstrained 0 19] "\n"]
     error "[llength $unconstrained] unconstrained endpoints, see $report"
   }
-  stage "every endpoint is constrained, besides $unstitched scan inputs awaiting their chains"
+  stage "every endpoint is constrained, besides $unstitched scan inputs awaiting their chains and $spare tied inputs of spare registers"
 }
 
 # One line of worst slacks at both corners

@@ -28,6 +28,7 @@ UNIT_COLORS = {
 NO_UNIT_COLORS = {
     "tap cells": 0xd8d8d8, "antenna diodes": 0x9cb4c8, "tie cells": 0x505050, "decap cells": 0xc8c0a8,
     "scan-enable buffers": 0x00b8b8, "reset synchronizers": 0xffd000, "repair buffers without a unit": 0x808000, "other": 0xf0a0a0,
+    "spare cells": 0x00e0ff,
 }
 LANE_COLORS = [0xb8f0a0, 0x98e080, 0x78d060, 0x58c048, 0x40b038, 0x30a030, 0x208828, 0x107018, 0x085810, 0x004008]
 PORT_COLORS = [("view_", 0x1f5fd0), ("out_", 0x8c4a20), ("ring_", 0xf050c0), ("scan_", 0x707070), ("", 0x000000)]
@@ -52,6 +53,8 @@ RESET_SYNC = re.compile(r"^u_\w*reset_sync\.")
 # Buffers that OpenROAD's repair commands add, by name
 REPAIR_BUFFER = re.compile(r"^(wire|load_slew|max_length|fanout|split|rebuffer|hold)\d+$")
 FILL = re.compile(r"__fill_\d+$")
+# Spare cells of flow/spares.tcl, by island
+SPARE = re.compile(r"^spare_(\d+)_")
 # Nets with more loads than this (resets, scan enable) give no unit to their drivers
 UNIT_FANOUT_LIMIT = 64
 
@@ -128,7 +131,9 @@ def cell_units(design):
     free = set()
     for name, (master, box) in design.cells.items():
         physical = PHYSICAL.search(master)
-        if CLOCK_TREE_NAMES.search(name) or CLOCK_GATE.search(master):
+        if SPARE.search(name):
+            units[name] = "spare cells"
+        elif CLOCK_TREE_NAMES.search(name) or CLOCK_GATE.search(master):
             units[name] = "clock tree"
         elif physical:
             units[name] = PHYSICAL_KINDS[physical.group(1)]
@@ -255,6 +260,19 @@ def units_picture(design, png, title):
         x, y = mean_place(points)
         drawing.box(lane_labels, [x - 30.0, y - 35.0, x + 30.0, y + 35.0])
         drawing.text(lane_numbers, unit.split()[1], x - 18.0, y - 25.0, 50.0)
+
+    # Frame each island of spare cells, drawn larger than it is
+    islands = collections.defaultdict(list)
+    for name, (master, box) in design.cells.items():
+        found = SPARE.search(name)
+        if found:
+            islands[found.group(1)].append(box)
+    frames = drawing.style(0x00e0ff, pattern=1, width=2, frame=0x000000)
+    for boxes in islands.values():
+        drawing.box(frames, [min(box[0] for box in boxes) - 15.0, min(box[1] for box in boxes) - 15.0,
+                             max(box[2] for box in boxes) + 15.0, max(box[3] for box in boxes) + 15.0])
+    if islands:
+        drawing.add_legend(frames, "spare cell islands (%d)" % len(islands))
 
     # Pins by interface, drawn larger than they are
     for prefix, color in PORT_COLORS:

@@ -1,0 +1,464 @@
+# Metal-only ECO on the final database
+
+# The late change mapped onto the spare types and wired to free spares of the base, so that only
+# wires and vias change: no cell is added, moved, resized or removed, and fill stays.
+source flow/open.tcl
+source flow/advance.tcl
+source flow/antennas.tcl
+set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco_metal"}]
+set new_netlist $::env(NEW_NETLIST)
+set cell_limit 0
+set eco_prefix metal_eco
+
+# The spare types that the change maps onto, the inverter of an inverted base net, and the late input
+# that only selects between compares of registered state at the change's outputs (design review R39)
+set spare_map_cells {
+  sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_0
+  sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
+}
+set spare_inverter sky130_fd_sc_hd__inv_2
+set spare_select out_credit
+set spare_select_cell sky130_fd_sc_hd__mux2_1
+set patch_options [list --exclude "spare_*" --only-cells {*}$spare_map_cells --inverter $spare_inverter \
+  --select {*}$spare_select --select-cell $spare_select_cell]
+source flow/eco_start.tcl
+
+# Spare gates and their tie nets are dont_touch, which also holds their connections: free them
+# while the stage wires, and hold them again at its end
+proc hold_spares {flag} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![regexp {__s?e?df} [[$inst getMaster] getName]]} { $inst setDoNotTouch $flag }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^spare_\d+_(low|high)$} [$net getName]]} { $net setDoNotTouch $flag }
+  }
+}
+hold_spares 0
+
+# Free spares by master, with the clock port of each register
+set free {}
+set spare_clock {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  dict lappend free $master $inst
+  if {[regexp {__s?e?df} $master]} { dict set spare_clock $inst [lindex [clock_port [[$inst findITerm CLK] getNet]] 0] }
+}
+stage "[::tcl::mathop::+ {*}[lmap {master insts} $free { llength $insts }]] spare cells of [dict size $free] types"
+
+# The island tie net nearest a point, for inputs left open
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\d+_tie$} [$inst getName]]} { lappend tie_nets [list [$inst getLocation] [[$inst findITerm LO] getNet]] }
+}
+proc nearest_low {x y} {
+  set best ""
+  foreach entry $::tie_nets {
+    lassign [lindex $entry 0] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $entry 1]] }
+  }
+  lindex $best 1
+}
+
+# Take the free spare of a master nearest a point, for registers only on the given clock
+proc take_spare {master x y {port ""}} {
+  global free spare_clock
+  if {![dict exists $free $master]} { error "no spare of $master" }
+  set best ""
+  foreach inst [dict get $free $master] {
+    if {$port ne "" && [dict get $spare_clock $inst] ne $port} continue
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+  }
+  if {$best eq ""} { error "no free spare of $master[expr {$port ne "" ? " on $port" : ""}]" }
+  set inst [lindex $best 1]
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+  return $inst
+}
+
+# Read the patch
+set handle [open $patch_file]
+set lines {}
+foreach line [split [read $handle] "\n"] {
+  if {$line ne "" && [string index $line 0] ne "#"} { lappend lines [split $line " "] }
+}
+close $handle
+set clock_ports {}
+foreach words $lines {
+  if {[lindex $words 0] eq "clock"} { dict set clock_ports [lindex $words 1] [lindex $words 3] }
+}
+
+# Give each new cell the free spare of its type nearest the patch's place for it
+# A new register takes a spare register of its scan twin on its own clock, which already sits in a
+# chain on a free-running leaf, so that its clock, scan input and scan enable stay as they are.
+set assigned {}
+set used {}
+foreach words $lines {
+  lassign $words kind name master_name x y
+  if {$kind ni {cell flop}} continue
+  set port ""
+  if {$kind eq "flop"} {
+    set master_name [regsub {__(e?df)} $master_name {__s\1}]
+    set port [dict get $clock_ports $name]
+  }
+  set dbu_x [expr {round($x * $dbu)}]
+  set dbu_y [expr {round($y * $dbu)}]
+  set spare [take_spare $master_name $dbu_x $dbu_y $port]
+  dict set assigned $name $spare
+  lappend used $spare
+}
+stage "[dict size $assigned] new cells on spares"
+
+# Free a spare's inputs from its island's ties
+proc untie {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {^spare_\d+_(low|high)$} [$net getName]]} {
+      touch $net
+      $iterm disconnect
+    }
+  }
+}
+foreach spare $used { untie $spare }
+
+# A spare register's output already drives the next scan input, so the patch's net for it is that net
+proc instance_of {name} {
+  if {[dict exists $::assigned $name]} { return [dict get $::assigned $name] }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "the patch names instance $name, which the database lacks" }
+  return $inst
+}
+set aliases {}
+foreach words $lines {
+  lassign $words kind name pin net_name
+  if {$kind ne "net"} continue
+  set iterm [[instance_of $name] findITerm $pin]
+  if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set aliases $net_name [$iterm getNet] }
+}
+proc patch_net {name} {
+  if {[dict exists $::aliases $name]} { return [dict get $::aliases $name] }
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] $name] }
+  return $net
+}
+
+# Apply the connections
+set released {}
+foreach words $lines {
+  switch -- [lindex $words 0] {
+    cell - flop - clock {}
+    release {
+      lappend released [release_driver {*}[lrange $words 1 3]]
+    }
+    base - net {
+      lassign $words kind name pin net_name
+      set iterm [[instance_of $name] findITerm $pin]
+      set net [expr {$kind eq "base" ? [net_named $net_name] : [patch_net $net_name]}]
+      if {[$iterm getNet] ne $net} { attach $iterm $net }
+    }
+    reconnect {
+      lassign $words kind name pin net_kind net_name
+      attach [[instance_of $name] findITerm $pin] [expr {$net_kind eq "base" ? [net_named $net_name] : [patch_net $net_name]}]
+    }
+    default { error "unknown patch line: $words" }
+  }
+}
+stage "patch applied, [llength $released] base drivers released"
+
+# Base cells that drive nothing now stay in place, their inputs tied low by the nearest island
+proc drives_nothing {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(s?e?df|s?dlclkp|dlx|conb|tap|fill|decap|diode)} [$master getName]]} { return 0 }
+  if {[string match spare_* [$inst getName]]} { return 0 }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && ![regexp {__diode_} [[[$load getInst] getMaster] getName]]} { return 0 }
+    }
+    if {[llength [$net getBTerms]]} { return 0 }
+  }
+  return [expr {$outputs > 0}]
+}
+set idle {}
+set pending $released
+while {[llength $pending]} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[lsearch -exact $idle $inst] >= 0 || ![drives_nothing $inst]} continue
+  lassign [$inst getLocation] x y
+  set low [nearest_low $x $y]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      touch $net
+      $iterm disconnect
+      continue
+    }
+    set driver [$net getFirstOutput]
+    attach $iterm $low
+    if {$driver ne "NULL"} { lappend pending [$driver getInst] }
+  }
+  lappend idle $inst
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+stage "[llength $idle] base cells left idle with their inputs tied"
+
+# Timing with the new nets loaded by length
+read_new_wires
+load_new_nets
+advance_slack "patched on spares, new wires loaded by length"
+
+# Move each new gate to a free spare of its type nearer its connections
+# The target is the middle of the loads of its output and the nearest pin of each input net.
+proc connection_middle {inst} {
+  set xs {}
+  set ys {}
+  lassign [$inst getLocation] here_x here_y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^spare_\d+_(low|high)$} [$net getName]]} continue
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load getInst] eq $inst} continue
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+      continue
+    }
+    set nearest ""
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found x y
+      set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $x $y] }
+    }
+    if {$nearest ne ""} {
+      lappend xs [lindex $nearest 1]
+      lappend ys [lindex $nearest 2]
+    }
+  }
+  if {![llength $xs]} { return {} }
+  list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+}
+
+# Move a new cell's connections onto another spare of its function and tie the one it leaves
+proc swap_spare {name new} {
+  global assigned free
+  set old [dict get $assigned $name]
+  untie $new
+  set pins {}
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend pins [[$iterm getMTerm] getName] $net
+    touch $net
+    $iterm disconnect
+  }
+  foreach {pin net} $pins {
+    set iterm [$new findITerm $pin]
+    if {$iterm eq "NULL"} { error "[$new getName] has no pin $pin" }
+    $iterm connect $net
+  }
+  lassign [$old getLocation] x y
+  set low [nearest_low $x $y]
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $low
+      touch $low
+    }
+  }
+  dict set assigned $name $new
+  set master [[$old getMaster] getName]
+  dict lappend free $master $old
+  set new_master [[$new getMaster] getName]
+  dict set free $new_master [lsearch -all -inline -not -exact [dict get $free $new_master] $new]
+}
+proc place_gates {} {
+  global assigned free dbu
+  set moved 0
+  dict for {name inst} $assigned {
+    if {[regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+    set target [connection_middle $inst]
+    if {![llength $target]} continue
+    lassign $target x y
+    lassign [$inst getLocation] here_x here_y
+    set master [[$inst getMaster] getName]
+    set best ""
+    foreach candidate [dict get $free $master] {
+      lassign [$candidate getLocation] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $candidate] }
+    }
+    if {$best eq "" || [lindex $best 0] + 5 * $dbu >= abs($here_x - $x) + abs($here_y - $y)} continue
+    swap_spare $name [lindex $best 1]
+    incr moved
+  }
+  return $moved
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set moved [place_gates]
+  load_new_nets
+  advance_slack "spare placement $round, $moved gates moved to nearer spares"
+  if {$moved == 0} break
+}
+
+# Move the new gates of the advance path onto spares nearer their path neighbours, of the same
+# function and the same or a stronger drive, while the slack gains
+# Each round tries, for every new gate on the worst path, the three free spares of each such type
+# nearest the middle of the gate's driver and its load on the path, and keeps the best swap.
+proc same_or_stronger {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} { return [list $master] }
+  set found {}
+  dict for {name insts} $::free {
+    if {[regexp "^${family}_(\\d+)\$" $name -> other] && $other >= $size && [llength $insts]} { lappend found $name }
+  }
+  return $found
+}
+proc advance_path_gates {} {
+  set gates {}
+  set path [find_timing_paths -to [advance_pins] -path_delay max -corner slow]
+  set pins {}
+  foreach point [get_property $path points] {
+    set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+    if {$db_pin ne "NULL"} { lappend pins $db_pin }
+  }
+  set previous ""
+  for {set index 0} {$index < [llength $pins]} {incr index} {
+    set pin [lindex $pins $index]
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    set next [lindex $pins [expr {$index + 1}]]
+    dict for {name spare} $::assigned {
+      if {$spare ne $inst || $previous eq "" || $next eq ""} continue
+      lassign [$previous getAvgXY] found x0 y0
+      lassign [$next getAvgXY] found x1 y1
+      lappend gates [list $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    set previous $pin
+  }
+  return $gates
+}
+proc nearest_free {master x y count} {
+  set ranked {}
+  foreach inst [dict get $::free $master] {
+    lassign [$inst getLocation] spare_x spare_y
+    lappend ranked [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $inst]
+  }
+  lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] { lindex $entry 1 }
+}
+for {set round 1} {$round <= 16} {incr round} {
+  set before_slack [advance_worst_slack]
+  set best ""
+  foreach gate [advance_path_gates] {
+    lassign $gate name x y
+    set inst [dict get $assigned $name]
+    foreach master [same_or_stronger [[$inst getMaster] getName]] {
+      foreach candidate [nearest_free $master $x $y 3] {
+        swap_spare $name $candidate
+        load_new_nets 1
+        set slack [advance_worst_slack]
+        if {$best eq "" || $slack > [lindex $best 0]} { set best [list $slack $name $candidate] }
+        swap_spare $name $inst
+      }
+    }
+  }
+  if {$best eq "" || [lindex $best 0] <= $before_slack + 0.005} break
+  lassign $best slack name candidate
+  swap_spare $name $candidate
+  load_new_nets
+  advance_slack "path spare $round: $name on [$candidate getName] ([[$candidate getMaster] getName])"
+}
+
+# Record the spares used, by type, with their distance from the cells that they serve
+set handle [open [eco_report metal_eco_spares.txt] w]
+puts $handle "# Spares that the metal-only ECO uses, written by flow/metal_eco.tcl: patch cell, spare, master, x, y (um), distance to its connections' middle (um)"
+dict for {name inst} $assigned {
+  lassign [$inst getLocation] x y
+  set target [connection_middle $inst]
+  set distance [expr {[llength $target] ? (abs([lindex $target 0] - $x) + abs([lindex $target 1] - $y)) / double($dbu) : 0.0}]
+  puts $handle [format "%s %s %s %.2f %.2f %.1f" $name [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
+}
+close $handle
+global_connect
+
+# Route the changed nets again, every cell fixed
+take_touched_wires
+global_route -end_incremental
+detailed_route -output_drc [eco_report metal_eco_drc.rpt] -verbose 1
+
+# Repair antennas with spare diodes by the pins of each reported net, and route the net again
+proc repair_with_spare_diodes {report} {
+  global free dbu diode_cell
+  set handle [open $report]
+  set names [regsub -all {Net: } [regexp -all -inline -line {^Net: \S+} [read $handle]] {}]
+  close $handle
+  global_route -start_incremental
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "the antenna report names net $name, which the database lacks" }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set diode [take_spare $diode_cell $x $y]
+    lassign [$diode getLocation] diode_x diode_y
+    [$diode findITerm DIODE] connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    stage [format "antenna: %s takes %s, %.0f um from its loads' middle" $name [$diode getName] \
+      [expr {(abs($diode_x - $x) + abs($diode_y - $y)) / double($dbu)}]]
+  }
+  global_route -end_incremental
+}
+antenna_rounds 4 [eco_report metal_eco_antennas_%d.txt] repair_with_spare_diodes \
+  {detailed_route -output_drc [eco_report metal_eco_drc.rpt] -verbose 1}
+
+# Nothing but wires may differ from the base
+set changes [count_changes [eco_report metal_eco_cells.txt]]
+dict for {kind names} $changes {
+  if {[llength $names]} { error "the metal-only ECO changed cells: [llength $names] $kind, see [eco_report metal_eco_cells.txt]" }
+}
+lassign [inventory] - fill_after
+if {$fill_after != $fill_before} { error "the metal-only ECO changed the fill, $fill_before cells before and $fill_after after" }
+check_placement -verbose -report_file_name [eco_report metal_eco_check_placement.txt]
+check_supply_pins
+
+# The crossing entries of the ring's offer bits, which now stand on spare registers
+set offers {}
+dict for {name inst} $assigned {
+  if {[string match u_ring.offer* [string map {\\ {}} $name]]} { lappend offers "\"[$inst getName]\"" }
+}
+set handle [open $eco_dir/crossing.toml w]
+puts $handle "# Crossing of the ring's offer register, written by flow/metal_eco.tcl from the spares that it uses"
+puts $handle "\[\[crossing\]\]"
+puts $handle "scheme = \"qualified\""
+puts $handle "from = \[\"u_ring.offer*\", [join $offers {, }]\]"
+puts $handle "reason = \"The offer register, the reserved field's two bits on spare registers included, has no reset and is loaded only while req is low and the ring sees ack low, so it holds from before req rises until the ring sees ack; the core loads it into its staged settings only on the synchronized req\""
+close $handle
+stage "[llength $offers] offer bits on spare registers written to $eco_dir/crossing.toml"
+
+# Write the final database and its DEF, with the spares held again
+hold_spares 1
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+stage "saved $eco_dir/final.odb and final.def"
