@@ -28,6 +28,10 @@ placement.
 Rows R36 and R37 come from a review of release 1.2's records, and R38 from
 run ``fast-2b``'s own log.
 
+Rows R39 to R41 review the plan of the spare cells and the metal-only
+revision (see the specification, section Spare cells and the metal-only
+revision), hunting faults in ordinary operation and against the budgets.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 9 28 23
@@ -460,3 +464,43 @@ run ``fast-2b``'s own log.
        ``func`` and ``shift`` are unchanged.
      - Run ``fast-3``; ``scripts/compare_constraints.sh`` on release-10's base:
        ``func`` and ``shift`` identical, the flow's mode differs
+   * - R39
+     - The functional revision's worst path, ``out_credit`` through the new
+       threshold logic to a bank start flag, has +0.597 ns at
+       ss_100C_1v60. If one level of the compare is a spare x1 gate 300 um
+       off the path, the path gains two 300 um segments of about 50 fF
+       each, about 0.8 to 1.2 ns with the slow edges, and reads about -0.2
+       to -0.6 ns. A count of spares by type does not show this.
+     - serious
+     - One island on the credit margin's registers with x2 drives for the
+       last stages; the change mapped so that ``out_credit`` only selects
+       between compares of registered state; a routed trial of the
+       metal-only change times the advance decision before the spare plan
+       is fixed.
+     - Run ``spare-map-1`` (the select, 104 gates); run ``metal-trial-1``
+       (routed trial); the metal-only revision's sign-off timing
+   * - R40
+     - The metal-only revision's frozen table starts at the base final
+       database that the same checkout rebuilds. A later flow change that
+       moves one base cell by one site rebuilds the base with it moved, the
+       metal-only change is built on that base, and ``base_layers`` passes,
+       while the metal masks no longer fit the released base layers.
+     - serious
+     - A released base has a committed digest of its base layers
+       (instance, master, location, orientation, fill), written by its
+       generator; the metal-only stage stops unless the rebuilt base
+       matches it, and a flow change that moves a base cell makes a new
+       base with its own record.
+     - ``scripts/base_digest.py`` seen to fail on a base with one cell
+       moved; the release run's metal-only stage
+   * - R41
+     - The functional revision hangs six new registers (four on ``clk``,
+       two on ``ring_clk``) on existing leaves, so the tree's sink list
+       grows by six, and a frozen ``clock_tree`` item would fail on a
+       correct ECO.
+     - moderate
+     - None needed. The functional revision lists the registers that its
+       patch adds under the frozen table's exceptions, written from its own
+       list of changed cells, and keeps its own cells without taking spares.
+     - The functional revision's sign-off (``frozen``), as in every release
+       since 1.0

@@ -11,10 +11,12 @@ this page come from run ``release-9`` (release 1.1) of the base revision, unless
 otherwise. Run ``release-10`` (release 1.2) rebuilt the same layout, file
 for file, and its sign-off read the same figures.
 
-Two revisions are delivered, the base ``lfr_engine`` and the ECO revision,
-which adds the final-plane credit threshold of the late change. They share
-the cell name, the outline, the pins and the supply straps. Section Revisions
-says which one to use.
+Three revisions are delivered: the base ``lfr_engine``, and two that add
+the final-plane credit threshold of the late change, the functional ECO
+revision ``lfr_engine_eco`` and the metal-only revision
+``lfr_engine_eco_metal``, which wires the base's spare cells. They share
+the cell name, the outline, the pins and the supply straps. Section
+Revisions says which one to use.
 
 Pins
 ----
@@ -356,23 +358,45 @@ Revisions
 ---------
 
 Use the base revision, ``build/lfr_engine/views``, until the encoder team
-approves its next-stepping credit scheme. The ECO revision,
-``build/eco/views`` from ``make eco_views``, keeps the base's
-placement and clock tree and adds or moves at most 150 cells, so its outline,
-pins, supply straps and cell name are the same.
+approves its next-stepping credit scheme. Two revisions carry the late
+change, and which you take depends on when the approval comes.
 
-Write 0 into the reserved field in either revision. The base revision
+.. list-table:: Which revision to take
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Approval comes
+     - Take
+     - Why
+   * - before the base layers go to the mask shop
+     - the functional ECO revision, ``build/eco/views`` from ``make
+       eco_views``
+     - It adds or moves at most 150 cells of its own and keeps the base's
+       placement and clock tree, so every mask may differ from the base's.
+   * - after the base layers have gone to the mask shop
+     - the metal-only revision, ``build/eco_metal/views`` from ``make
+       metal_views``
+     - It wires the base's spare cells and changes only ``mcon``, the
+       metal layers and the vias, so the released wells, diffusion,
+       implants, poly, ``licon`` and ``li1`` stay. It needs the released
+       base: its stage stops unless the rebuilt base matches the digest in
+       ``eco/base_layers.txt``.
+
+Both keep the base's outline, pins, supply straps and cell name.
+
+Write 0 into the reserved field in any revision. The base revision
 ignores it, and in the ECO revision it gives N = 1, which behaves exactly as
 the base. To switch, replace the views of the base revision with those of
-the ECO revision, run your timing and LVS again on them, and then write N - 1 into the
+the revision that you take, run your timing and LVS again on them, and then write N - 1 into the
 reserved field once the encoder uses the new scheme.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base revision's finished layout into
-``build/lfr_engine/views``, and ``make eco_views`` those of the ECO
-revision into ``build/eco/views``. Each ends by listing the views, with
+``build/lfr_engine/views``, ``make eco_views`` those of the ECO
+revision into ``build/eco/views``, and ``make metal_views`` those of the
+metal-only revision into ``build/eco_metal/views``. Each ends by listing the views, with
 their sizes, in ``manifest.txt``, and fails on a view that is missing or
 empty. Each mode's SDC and each corner's timing model comes from an
 OpenROAD session of its own, with only that corner's Liberty loaded.

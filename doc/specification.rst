@@ -881,6 +881,124 @@ These checks ran the signoff design and bench checks on RTL only. Gate-level
 runs, coverage and mutants of the ECO revision belong to its own sign-off
 configuration.
 
+Spare cells and the metal-only revision
+---------------------------------------
+
+The late change waits on the encoder team's approval. If it comes after the
+base layers (wells, diffusion, implants, poly, ``licon`` and ``li1``) have
+gone to the mask shop, only the metal and via masks may change: ``mcon``,
+``met1`` to ``met5`` and ``via`` to ``via4``. The base therefore carries
+spare cells, which serve no function until a change uses them, and the
+late change is prepared twice: as the functional revision ``lfr_engine_eco``,
+which adds its own cells, for an approval before the base layers are
+released, and as the metal-only revision ``lfr_engine_eco_metal``, which
+only wires spares, for an approval after. Both start from the same base
+final database.
+
+Islands
+^^^^^^^
+
+``flow/spares.tcl`` places the spares after global placement, in islands
+that share one tie cell. It finds the units by queries on their register
+names and puts 2% of the placed cells in islands (64 islands of 23 cells in
+the base, with the first island's ten more, 1,482 cells in run
+``spare-1``), so the derivative and the speed grade get counts
+from their own cells. Spares come after synthesis and are not synthesized
+cells, so the utilization rule, the outline and the cell ceiling are
+unchanged.
+
+.. list-table:: An island
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - sdfrtp_1
+     - 1
+     - register with asynchronous reset
+   * - sdfxtp_1
+     - 1
+     - register without reset
+   * - nand2_1, nor2_1, a21oi_1
+     - 3 each
+     - logic
+   * - o21ai_0
+     - 2
+     - logic
+   * - xor2_1, xnor2_1, mux2_1
+     - 1 each
+     - compares and selects
+   * - inv_2
+     - 3
+     - inversion
+   * - buf_4
+     - 1
+     - repeater
+   * - diode_2
+     - 2
+     - antenna repair of a changed net without a new cell
+   * - conb_1
+     - 1
+     - ties for the island's inputs
+
+The mix follows the late change mapped onto these types (run
+``spare-map-1``): 24 nand2, 22 nor2, 22 a21oi, 22 inverters, 9 o21ai, 2
+xor2, 2 xnor2, one mux2 and six registers. The register kinds are the scan
+twins of what the change adds, so a spare register already sits in a chain.
+Fourteen islands stand within 300 um of the sequencer's credit margin, and
+there hold at least twice what the change needs of each type (42 nand2,
+nor2, a21oi and inverters against 21, 19, 19 and 20). The first of them
+stands on the credit margin's registers and also holds two each of
+nand2_2, nor2_2, a21oi_2 and inv_4, a mux2_2 and a second buf_4 for the
+change's last stages. Two islands by the ring's offer register hold
+registers on ``ring_clk``; five stand by the output FIFO and credit count,
+three by the loader and three by the depth select; the rest spread on a
+grid over the standard-cell area, clear of the macros, the keep-out and
+the channels. The placement stage fails when the islands by the credit
+margin hold less than twice the need.
+
+Every spare gate has its inputs tied low and its output open. A spare
+register has its data input tied low and its reset tied inactive, is
+clocked from its clock's free-running net, so that the tree stage hangs it
+on the nearest leaf, and the scan stage stitches it into a chain, where it
+drives only the next scan input. The spare gates, their ties and the tie
+nets are marked dont_touch, so that repair neither removes nor sizes them.
+The tree figures, clock power and the scan shift simulation count the
+spare registers.
+
+The metal-only revision
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/metal_eco.tcl`` takes the functional revision's resynthesized
+netlist and maps the change onto the spare types only. Every net that
+``out_credit`` reaches is mapped twice, with ``out_credit`` at 0 and at 1,
+and the two join in one select, so that ``out_credit`` only selects between
+compares of registered state (design review R39). Each new cell takes the
+free spare of its type nearest the middle of its connections, a new
+register the nearest spare register on its own clock. The stage then moves
+the gates of the advance decision's worst path to spares nearer their path
+neighbours, of the same or a stronger drive, while the slack gains. Base
+cells that the change disconnects stay in place with their inputs tied to
+the nearest island. The changed nets are routed with every cell fixed and
+fill in place, antennas are repaired with spare diodes, and the stage fails
+if any cell was added, moved, resized or removed, or the fill changed.
+
+The masks that the revision changes are ``mcon``, ``met1`` to ``met5`` and
+``via`` to ``via4``. ``scripts/gds_base_layers.py`` compares the
+revision's GDS with the base's on every layer below ``mcon``, and the
+revision's sign-off keeps ``base_layers``, ``clock_tree``, ``pins`` and
+``outline`` from the base's final database.
+
+The sign-off command compares with the base that the same checkout
+rebuilds, which is the released base only while the flow leaves the base's
+layout alone. A released base therefore has a digest of its base layers in
+``eco/base_layers.txt``: every cell's instance, master, location and
+orientation, fill included, written by ``scripts/base_digest.py``. The
+metal-only stage stops unless the rebuilt base matches it (design review
+R40). A later flow change that moves a base cell makes a new base, with its
+own record and digest.
+
 Compact derivative
 ------------------
 

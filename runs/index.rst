@@ -389,6 +389,16 @@ Records
      - 0 router violations, DRC and LVS clean in all four
      - ``SIGNOFF PASS`` on all four (29, 30, 29, 29 passed); speed grade 18.26 mW clock power (goal 21.6); derivative 126.1 mW on the workload (136.8 in release 1.2); ECO 120 cells added
 
+   * - ``spare-map-1``
+     - 794edb7, on run ``release-11``'s ECO files
+     - the late change mapped onto spare types, no layout
+     - not timed (outputs settle at 12.406 ns by levels)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 104 gates and 6 registers, equal to the patched netlist on 4,096 patterns
+
 .. toctree::
 
    synth-1
@@ -425,3 +435,4 @@ Records
    fast-3
    compact-4
    release-11
+   spare-map-1
