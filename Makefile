@@ -37,7 +37,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIBS := $(foreach name,$(SRAMS),$(COPIES)/lib/$(name)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach name,$(SRAMS),$(COPIES)/lef/$(name).lef)
 COMMON := flow/config.tcl $(VARIANT_SETTINGS) flow/open.tcl flow/lfr_engine.sdc $(SRAM_LIBS) $(SRAM_LEFS)
-STAGES := floorplan macros pins pdn scan place chains repair detail_place cts global_route detail_route
+STAGES := floorplan macros pins pdn scan place spares chains repair detail_place cts global_route detail_route
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
 .PHONY: base_digest check_base_digest metal_change metal_gds check_base_layers metal_views metal_final_report signoff_metal release_metal
@@ -103,13 +103,16 @@ $(eval $(call physical_stage,macros,$(BUILD)/floorplan.odb))
 $(eval $(call physical_stage,pins,$(BUILD)/macros.odb))
 $(eval $(call physical_stage,pdn,$(BUILD)/pins.odb))
 $(eval $(call physical_stage,scan,$(BUILD)/pdn.odb))
-$(eval $(call physical_stage,place,$(BUILD)/scan.odb flow/guidance.tcl flow/anchors.tcl flow/queries.tcl flow/spares.tcl flow/groups.tcl))
+$(eval $(call physical_stage,place,$(BUILD)/scan.odb flow/guidance.tcl flow/anchors.tcl flow/queries.tcl))
+# Spare cell islands among the placed cells
+spares: $(BUILD)/spares.odb
+$(eval $(call physical_stage,spares,$(BUILD)/place.odb flow/queries.tcl flow/groups.tcl))
 # Scan chains, stitched by placement
 chains: $(BUILD)/chains.odb
-$(STAMPS)/chains.sha: $(BUILD)/place.odb flow/scan_chains.tcl $(COMMON) FORCE
+$(STAMPS)/chains.sha: $(BUILD)/spares.odb flow/scan_chains.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(BUILD)/chains.odb: $(STAMPS)/chains.sha
-	$(call run_stage,scan_chains,IN_ODB=$(BUILD)/place.odb OUT_ODB=$@ $(OPENROAD_RUN) flow/scan_chains.tcl)
+	$(call run_stage,scan_chains,IN_ODB=$(BUILD)/spares.odb OUT_ODB=$@ $(OPENROAD_RUN) flow/scan_chains.tcl)
 
 # The chain list comes with the chains' database
 $(BUILD)/scan_chains.txt: $(BUILD)/chains.odb

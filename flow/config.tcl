@@ -114,6 +114,8 @@ set spare_unit_islands {
   loader {^u_loader\.} 3 clk 100.0
   depth {^u_depth\.} 3 clk 120.0
 }
+# Islands beyond the units' stand where the placed cells are densest, at least this far apart in um
+set spare_spacing 240.0
 # Twice the change's need within spare_reach um of the credit margin, by the mapping's placement in run spare-map-1
 set spare_margin_pattern {^u_sequencer\.margin}
 set spare_reach 300.0

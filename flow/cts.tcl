@@ -136,14 +136,45 @@ foreach inst [$block getInsts] {
 }
 stage "$gate_count register clock gates split into [expr {$gate_count + $gate_copies}] leaf gates of at most $gate_group_size registers"
 
+# Spare registers hang on the nearest leaf buffer of their clock once the leaves stand
+# Grouped with the other registers, the spares of islands far from any register made leaves of their
+# own, whose long branches set the latest leaf 0.44 ns later and took 200 more delay cells (run spare-1).
+proc spare_sinks {sinks} {
+  lmap sink $sinks { expr {[string match spare_* [[[lindex $sink 0] getInst] getName]] ? $sink : [continue]} }
+}
+proc hang_spares {sinks prefix} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}_\\d+\$" [$inst getName]]} { lappend leaves [list $inst {*}[$inst getLocation]] }
+  }
+  if {![llength $leaves]} { error "no leaf buffer $prefix for [llength $sinks] spare registers" }
+  set farthest 0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set best ""
+    foreach leaf $leaves {
+      set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance [lindex $leaf 0]] }
+    }
+    $iterm disconnect
+    $iterm connect [[[lindex $best 1] findITerm X] getNet]
+    set farthest [expr {max($farthest, [lindex $best 0])}]
+  }
+  stage [format "%d spare registers on the nearest of %d %s buffers, the farthest %.0f um away" [llength $sinks] \
+    [llength $leaves] $prefix [expr {$farthest / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
 # Give the free registers of clk leaf buffers
 set free_sinks {}
 foreach sink [sinks_of $clock_root_net] {
   set master [[[lindex $sink 0] getInst] getMaster]
   if {![$master isBlock] && ![regexp {__s?dlclkp_\d+$} [$master getName]]} { lappend free_sinks $sink }
 }
+set spares [spare_sinks $free_sinks]
+set free_sinks [lmap sink $free_sinks { expr {[lsearch -exact $spares $sink] < 0 ? $sink : [continue]} }]
 set leaf_count [buffer_groups $clock_root_net $free_sinks $leaf_master clock_leaf $leaf_group_size $leaf_group_diameter]
 stage "[llength $free_sinks] free registers on $leaf_count leaf buffers"
+hang_spares $spares clock_leaf
 
 # Give each detached SRAM clock pin a leaf buffer just outside its edge
 set sram_leaves 0
@@ -321,7 +352,11 @@ proc tree_levels {root_net root_x root_y drivers prefix} {
 # Build each clock's tree from its root buffer
 foreach {clock root_net} [list clk $clock_root_net ring_clk [$block findNet ring_clk_root]] {
   if {$clock eq "ring_clk"} {
-    buffer_groups $root_net [sinks_of $root_net] $leaf_master ring_clock_leaf $leaf_group_size $leaf_group_diameter
+    set sinks [sinks_of $root_net]
+    set spares [spare_sinks $sinks]
+    buffer_groups $root_net [lmap sink $sinks { expr {[lsearch -exact $spares $sink] < 0 ? $sink : [continue]} }] \
+      $leaf_master ring_clock_leaf $leaf_group_size $leaf_group_diameter
+    hang_spares $spares ring_clock_leaf
   }
   set root [[$root_net getFirstOutput] getInst]
   $root setPlacementStatus FIRM

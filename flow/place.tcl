@@ -32,9 +32,6 @@ if {$placement_anchors} {
 
 check_macros
 
-# Spare cell islands
-source flow/spares.tcl
-
 # Join the buffers that placement added to the supplies
 global_connect
 check_supply_pins

@@ -1,12 +1,14 @@
 # Spare cell islands
 
-# Sourced by the placement stage after global placement. Each island is a cluster of spare cells
-# that share one tie cell: gates with every input tied low and their outputs open, and registers
-# with data tied low and reset tied inactive, clocked from their clock's free-running net and
-# stitched into the scan chains by the next stage. Islands stand by the units' registers, most by
-# the sequencer's credit margin, and the rest spread over the standard-cell area.
-# The specification, section Spare cells, derives the mix and the counts.
+# A stage after global placement. Each island is a cluster of spare cells that share one tie cell:
+# gates with every input tied low and their outputs open, and registers with data tied low and reset
+# tied inactive, clocked from their clock's free-running net and stitched into the scan chains by the
+# next stage. Islands stand by the units' registers, most by the sequencer's credit margin, and the
+# rest where the free-running registers are densest, apart from each other.
+# The specification, section Spare cells and the metal-only revision, derives the mix and the counts.
 
+source flow/open.tcl
+load_stage place
 source flow/queries.tcl
 source flow/groups.tcl
 set block [ord::get_db_block]
@@ -68,31 +70,46 @@ proc ring_sites {x y count step} {
   return $sites
 }
 
-# Sites on a grid over the standard-cell area, at least spacing um from the given sites
-# The pitch shrinks until the grid holds the count.
-proc grid_sites {count taken spacing} {
-  set core [[ord::get_db_block] getCoreArea]
-  set x0 [um [$core xMin]]
-  set y0 [um [$core yMin]]
-  set x1 [um [$core xMax]]
-  set y1 [um [$core yMax]]
-  set pitch [expr {sqrt(($x1 - $x0) * ($y1 - $y0) / double(max(1, $count)))}]
-  while {$pitch > 20.0} {
-    set sites {}
-    for {set y [expr {$y0 + $pitch / 2}]} {$y < $y1} {set y [expr {$y + $pitch}]} {
-      for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
-        if {![clear_point $x $y 12.0]} continue
-        set near 0
-        foreach site $taken {
-          if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) < $spacing} { set near 1; break }
-        }
-        if {!$near} { lappend sites [list $x $y] }
-      }
-    }
-    if {[llength $sites] >= $count} { return [lrange $sites 0 [expr {$count - 1}]] }
-    set pitch [expr {$pitch * 0.95}]
+# Sites where the free-running registers of a clock net are densest, each at least spacing um from
+# the others and the given sites
+# The registers are counted in bins of bin um, and a site is the middle of a bin's registers, so that a
+# spare register there finds a leaf buffer of the tree nearby. The spacing shrinks until the sites hold
+# the count.
+proc dense_sites {count taken spacing bin clock_net} {
+  set count_in {}
+  set sum_x {}
+  set sum_y {}
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set key [list [expr {int([um $x] / $bin)}] [expr {int([um $y] / $bin)}]]
+    dict incr count_in $key
+    dict set sum_x $key [expr {([dict exists $sum_x $key] ? [dict get $sum_x $key] : 0.0) + [um $x]}]
+    dict set sum_y $key [expr {([dict exists $sum_y $key] ? [dict get $sum_y $key] : 0.0) + [um $y]}]
   }
-  error "spares: no grid holds $count islands"
+  set bins {}
+  dict for {key registers} $count_in {
+    set x [expr {[dict get $sum_x $key] / $registers}]
+    set y [expr {[dict get $sum_y $key] / $registers}]
+    if {[clear_point $x $y 12.0]} { lappend bins [list $registers $x $y] }
+  }
+  set bins [lsort -integer -decreasing -index 0 $bins]
+  while {$spacing > 20.0} {
+    set sites {}
+    foreach entry $bins {
+      lassign $entry registers x y
+      set near 0
+      foreach site [concat $taken $sites] {
+        if {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y) < $spacing} { set near 1; break }
+      }
+      if {$near} continue
+      lappend sites [list $x $y]
+      if {[llength $sites] == $count} { return $sites }
+    }
+    set spacing [expr {$spacing * 0.9}]
+  }
+  error "spares: no spread of $count islands among the free-running registers"
 }
 
 # The free-running clock net of a port: the net into the most registers that reaches the port
@@ -199,10 +216,10 @@ foreach {unit pattern count clock step} $spare_unit_islands {
     [tcl::mathfunc::max {*}[lmap site $unit_sites { expr {abs([lindex $site 0] - $centre_x) + abs([lindex $site 1] - $centre_y)} }]]]
 }
 
-# The rest spread over the standard-cell area
+# The rest where the free-running registers of clk are densest
 set rest [expr {$island_count - $number}]
 if {$rest < 0} { error "spares: the unit islands ($number) exceed the island count ($island_count)" }
-foreach site [grid_sites $rest $sites 150.0] {
+foreach site [dense_sites $rest $sites $spare_spacing 100.0 $clk_net] {
   incr number
   build_island $number {*}$site $spare_island $clk_net
   lappend sites $site
@@ -234,3 +251,5 @@ foreach inst $spare_cells {
 foreach net [$block getNets] {
   if {[regexp {^spare_\d+_(low|high)$} [$net getName]]} { $net setDoNotTouch 1 }
 }
+check_supply_pins
+save_stage spares
