@@ -135,7 +135,7 @@ $(BUILD)/route.odb: $(STAMPS)/detail_route.sha
 
 # Timing ECO on the routed database, to the final database and its DEF
 eco: $(BUILD)/final.odb
-$(STAMPS)/eco.sha: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/antennas.tcl $(COMMON) FORCE
+$(STAMPS)/eco.sha: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/antennas.tcl flow/route_retry.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(BUILD)/final.odb: $(STAMPS)/eco.sha
 	$(call run_stage,extract,STAGE=route $(OPENROAD_RUN) flow/extract.tcl)
@@ -408,7 +408,7 @@ $(ECO)/synth.v: $(ECO_STAMPS)/synth.sha
 # The ECO stage on the base's final database and its extracted wires
 # The timing ECO of the base flow then repairs slew and timing on the revision's extracted wires.
 $(ECO_STAMPS)/change.sha: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/scan_chains.txt $(ECO)/synth.v \
-  flow/functional_eco.tcl flow/eco_patch.py flow/advance.tcl flow/extract.tcl flow/eco.tcl flow/antennas.tcl flow/groups.tcl $(COMMON) FORCE
+  flow/functional_eco.tcl flow/eco_start.tcl flow/eco_patch.py flow/advance.tcl flow/extract.tcl flow/eco.tcl flow/antennas.tcl flow/route_retry.tcl flow/groups.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(ECO)/final.odb: $(ECO_STAMPS)/change.sha
 	$(call run_stage,functional_eco,ECO_DIR=$(ECO) $(OPENROAD_RUN) flow/functional_eco.tcl,$(ECO))
@@ -469,7 +469,7 @@ base_digest: $(BUILD)/final.odb scripts/base_digest.py
 check_base_digest: $(BUILD)/final.odb scripts/base_digest.py
 	python3 scripts/base_digest.py check --def $(BUILD)/final.def --digest $(BASE_DIGEST)
 $(METAL_STAMPS)/change.sha: $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/scan_chains.txt $(ECO)/synth.v $(BASE_DIGEST) \
-  scripts/base_digest.py flow/metal_eco.tcl flow/eco_start.tcl flow/eco_patch.py flow/advance.tcl flow/antennas.tcl $(COMMON) FORCE
+  scripts/base_digest.py flow/metal_eco.tcl flow/eco_start.tcl flow/eco_patch.py flow/advance.tcl flow/antennas.tcl flow/route_retry.tcl $(COMMON) FORCE
 	$(call hash_stamp,$(shell $(OPENROAD) -version 2>/dev/null))
 $(METAL)/final.odb $(METAL)/crossing.toml &: $(METAL_STAMPS)/change.sha
 	@mkdir -p $(METAL)/logs

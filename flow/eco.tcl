@@ -4,6 +4,7 @@
 source flow/open.tcl
 source flow/groups.tcl
 source flow/antennas.tcl
+source flow/route_retry.tcl
 load_stage route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -229,12 +230,12 @@ if {[sta::worst_slack -max] < $setup_margin_eco || [sta::worst_slack -min] < $ho
   stage "[dict size $changed] nets to route again"
   global_connect
   global_route -end_incremental
-  detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1
+  route_detail [report_file eco_drc.rpt]
 
   # Rerouted nets can break the antenna rule again
   # In run release-9 the second of two checks found 2 nets, whose repair was routed and not checked.
   antenna_rounds 4 [report_file eco_antennas_%d.txt] repair_every_antenna \
-    {detailed_route -output_drc [report_file eco_drc.rpt] -verbose 1}
+    {route_detail [report_file eco_drc.rpt]}
 
   # Fill the rows again
   filler_placement $fill_cells

@@ -3,6 +3,7 @@
 source flow/open.tcl
 source flow/advance.tcl
 source flow/antennas.tcl
+source flow/route_retry.tcl
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco"}]
 set new_netlist $eco_dir/synth.v
 set cell_limit 150
@@ -620,7 +621,7 @@ global_route -end_incremental
 
 # Repair antennas on the global routes, so that one detailed route serves
 repair_antennas_of [dict keys $touched]
-detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1
+route_detail [eco_report functional_eco_drc.rpt]
 
 # Repair what the detailed routes still break, with another detailed route
 # The nets to repair are the ones that the round's check reports.
@@ -631,7 +632,7 @@ proc repair_reported_antennas {report} {
   repair_antennas_of $violating
 }
 antenna_rounds 4 [eco_report functional_eco_antennas_%d.txt] repair_reported_antennas \
-  {detailed_route -output_drc [eco_report functional_eco_drc.rpt] -verbose 1}
+  {route_detail [eco_report functional_eco_drc.rpt]}
 
 # Fill the freed sites again
 filler_placement $fill_cells

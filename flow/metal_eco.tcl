@@ -5,6 +5,7 @@
 source flow/open.tcl
 source flow/advance.tcl
 source flow/antennas.tcl
+source flow/route_retry.tcl
 set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco_metal"}]
 set new_netlist $::env(NEW_NETLIST)
 set cell_limit 0
@@ -398,7 +399,7 @@ global_connect
 # Route the changed nets again, every cell fixed
 take_touched_wires
 global_route -end_incremental
-detailed_route -output_drc [eco_report metal_eco_drc.rpt] -verbose 1
+route_detail [eco_report metal_eco_drc.rpt]
 
 # Repair antennas with spare diodes by the pins of each reported net, and route the net again
 proc repair_with_spare_diodes {report} {
@@ -431,7 +432,7 @@ proc repair_with_spare_diodes {report} {
   global_route -end_incremental
 }
 antenna_rounds 4 [eco_report metal_eco_antennas_%d.txt] repair_with_spare_diodes \
-  {detailed_route -output_drc [eco_report metal_eco_drc.rpt] -verbose 1}
+  {route_detail [eco_report metal_eco_drc.rpt]}
 
 # Nothing but wires may differ from the base
 set changes [count_changes [eco_report metal_eco_cells.txt]]

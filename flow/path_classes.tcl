@@ -64,6 +64,7 @@ proc group_of {name} {
   regsub -all {\[\d+\]} $pin {[*]} pin
   regsub {\$_[A-Z0-9_]+_$} $inst {} inst
   regsub {\.u_cell(_copy_\d+)?$} $inst {} inst
+  regsub {^spare_\d+_} $inst {spare_*_} inst
   if {$pin in {D Q CLK}} { return $inst }
   return "$inst/$pin"
 }
@@ -72,6 +73,7 @@ proc group_of {name} {
 proc unit_of {group} {
   if {[string match "port *" $group]} { return "ports" }
   if {[string match "_*" $group]} { return "other cells" }
+  if {[string match "spare_*" $group]} { return "spare cells" }
   return [lindex [split $group .] 0]
 }
 
