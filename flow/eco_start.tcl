@@ -216,3 +216,14 @@ proc clock_port {net} {
   }
   return {}
 }
+
+# Worst slew at the slow corner over a net's pins
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[catch {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]} pin] || $pin in {"" NULL}} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}

@@ -255,17 +255,6 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 advance_slack "patched and sized"
 
-# Worst slew at the slow corner over a net's pins
-proc net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[catch {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]} pin] || $pin in {"" NULL}} continue
-    set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
-  }
-  return $worst
-}
-
 # Give the new loads of a base net a buffer of their own beside the net's driver
 # The third routed trial left seven base nets over the slew limit with the patch's loads on them,
 # where the estimate, which has only the base net's old wires, read them under it. A net gets the

@@ -63,11 +63,22 @@ proc nearest_low {x y} {
 }
 
 # Take the free spare of a master nearest a point, for registers only on the given clock
+# A spare register may take any drive of its kind, since the base flow's repair sizes some of them up
+# for their scan links (in run spare-3, one of the two on ring_clk without reset is an sdfxtp_4).
 proc take_spare {master x y {port ""}} {
   global free spare_clock
-  if {![dict exists $free $master]} { error "no spare of $master" }
+  set masters [list $master]
+  if {$port ne ""} {
+    regsub {_\d+$} $master {} family
+    set masters [lmap name [dict keys $free] { expr {[regexp "^${family}_\\d+\$" $name] ? $name : [continue]} }]
+  }
+  set candidates {}
+  foreach name $masters {
+    if {[dict exists $free $name]} { lappend candidates {*}[dict get $free $name] }
+  }
+  if {![llength $candidates]} { error "no spare of $master" }
   set best ""
-  foreach inst [dict get $free $master] {
+  foreach inst $candidates {
     if {$port ne "" && [dict get $spare_clock $inst] ne $port} continue
     lassign [$inst getLocation] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
@@ -75,7 +86,8 @@ proc take_spare {master x y {port ""}} {
   }
   if {$best eq ""} { error "no free spare of $master[expr {$port ne "" ? " on $port" : ""}]" }
   set inst [lindex $best 1]
-  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+  set taken [[$inst getMaster] getName]
+  dict set free $taken [lsearch -all -inline -not -exact [dict get $free $taken] $inst]
   return $inst
 }
 
@@ -384,6 +396,120 @@ for {set round 1} {$round <= 16} {incr round} {
   advance_slack "path spare $round: $name on [$candidate getName] ([[$candidate getMaster] getName])"
 }
 
+# Give the new loads of a base net a spare buffer of their own, by those loads
+# In run metal-trial-1 the patch's loads on the credit margin's register outputs, up to 150 um from
+# the nets' own pins, took margin[0]'s output to 0.62 ns of slew and its base logic to 1.07 ns, and
+# the advance decision from registered state to -1.53 ns, where the estimate, which loads only the
+# new nets, read +1.34 ns. A net gets the buffer when its new loads lie over 20 um in all from its
+# own pins.
+set detour_limit 20.0
+set spare_buffer sky130_fd_sc_hd__buf_4
+set used_names [lmap inst [dict values $assigned] { $inst getName }]
+set shields 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match ${eco_prefix}_* $name]
+      || [regexp {^spare_\d+_(low|high)$} $name]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match spare_* [[$driver getInst] getName]]} continue
+  set loads {}
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [lsearch -exact $used_names [[$iterm getInst] getName]] >= 0} {
+      lappend loads $iterm
+    } else {
+      lappend own $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  set detour 0.0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    set nearest ""
+    foreach other $own {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    set detour [expr {$detour + $nearest}]
+  }
+  if {$detour <= $detour_limit} continue
+  set buffer [take_spare $spare_buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  untie $buffer
+  incr shields
+  set shielded [odb::dbNet_create $block ${eco_prefix}_net_shield_$shields]
+  foreach iterm $loads { attach $iterm $shielded }
+  attach [$buffer findITerm A] $net
+  attach [$buffer findITerm X] $shielded
+  dict set assigned ${eco_prefix}_shield_$shields $buffer
+  stage [format "shield: %s keeps %d new loads %.0f um from its own pins behind %s" $name [llength $loads] $detour [$buffer getName]]
+}
+load_new_nets
+advance_slack "$shields base nets shielded from the new loads"
+
+# Repair the slew of new gates, by a stronger spare of the same function nearby, or else by the
+# nearest free spare buffer, which then drives the gate's loads
+# In run metal-trial-1 an o21ai_0 drove a spare 200 um away with 45 fF at 2.44 ns of slew, and the
+# slow edges took the advance decision from registered state to -1.53 ns.
+set new_slew_limit 0.3
+set buffers 0
+proc gate_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set repaired 0
+  dict for {name inst} $assigned {
+    set net [gate_output $inst]
+    if {$net eq "NULL" || [net_slew $net] <= $new_slew_limit} continue
+    set slew [net_slew $net]
+    lassign [$inst getLocation] x y
+    # A register keeps its spare, which sits on its clock's leaf and in a chain
+    set stronger {}
+    if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
+      set stronger [lsearch -all -inline -not -exact [same_or_stronger [[$inst getMaster] getName]] [[$inst getMaster] getName]]
+    }
+    set done 0
+    foreach master $stronger {
+      set candidate [lindex [nearest_free $master $x $y 1] 0]
+      if {$candidate eq ""} continue
+      lassign [$candidate getLocation] spare_x spare_y
+      if {abs($spare_x - $x) + abs($spare_y - $y) > 30 * $dbu} continue
+      dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $candidate]
+      swap_spare $name $candidate
+      load_new_nets 1
+      stage [format "slew: %s from %.3f ns on %s to %.3f ns on %s" $name $slew [$inst getName] [net_slew [gate_output $candidate]] [$candidate getName]]
+      set done 1
+      break
+    }
+    if {$done} { incr repaired; continue }
+    set buffer [take_spare $spare_buffer $x $y]
+    untie $buffer
+    incr buffers
+    set buffered [odb::dbNet_create $block ${eco_prefix}_net_buffer_$buffers]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} { attach $iterm $buffered }
+    }
+    attach [$buffer findITerm A] $net
+    attach [$buffer findITerm X] $buffered
+    dict set assigned ${eco_prefix}_buffer_$buffers $buffer
+    load_new_nets 1
+    lassign [$buffer getLocation] buffer_x buffer_y
+    stage [format "slew: %s at %.3f ns drives %s, %.0f um away, now %.3f and %.3f ns" $name $slew [$buffer getName] \
+      [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}] [net_slew $net] [net_slew $buffered]]
+    incr repaired
+  }
+  load_new_nets
+  advance_slack "slew repair $round, $repaired gates repaired"
+  if {$repaired == 0} break
+}
+
 # Record the spares used, by type, with their distance from the cells that they serve
 set handle [open [eco_report metal_eco_spares.txt] w]
 puts $handle "# Spares that the metal-only ECO uses, written by flow/metal_eco.tcl: patch cell, spare, master, x, y (um), distance to its connections' middle (um)"
@@ -401,33 +527,43 @@ take_touched_wires
 global_route -end_incremental
 route_detail [eco_report metal_eco_drc.rpt]
 
-# Repair antennas with spare diodes by the pins of each reported net, and route the net again
-proc repair_with_spare_diodes {report} {
-  global free dbu diode_cell
+# Repair antennas with a spare diode by each gate pin that the report finds in violation, and route
+# the net again
+# A diode helps only near the gate that it guards: in run metal-trial-1 diodes by the middle of a net's
+# loads, 34 and 50 um from the violating input, left it in violation.
+proc violating_pins {report} {
   set handle [open $report]
-  set names [regsub -all {Net: } [regexp -all -inline -line {^Net: \S+} [read $handle]] {}]
+  set net ""
+  set pin ""
+  set found {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $net ne "" && $pin ne ""} { dict set found $net $pin 1 }
+  }
   close $handle
+  return $found
+}
+proc repair_with_spare_diodes {report} {
+  global dbu diode_cell
+  set found [violating_pins $report]
+  if {![dict size $found]} { error "the antenna report $report names no violating pin" }
   global_route -start_incremental
-  foreach name $names {
+  dict for {name pins} $found {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} { error "the antenna report names net $name, which the database lacks" }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-      }
+    foreach pin [dict keys $pins] {
+      set slash [string last / $pin]
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "the antenna report names pin $pin, whose cell the database lacks" }
+      lassign [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getAvgXY] ok x y
+      set diode [take_spare $diode_cell $x $y]
+      lassign [$diode getLocation] diode_x diode_y
+      [$diode findITerm DIODE] connect $net
+      stage [format "antenna: %s at %s takes %s, %.0f um away" $name $pin [$diode getName] \
+        [expr {(abs($diode_x - $x) + abs($diode_y - $y)) / double($dbu)}]]
     }
-    set x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set diode [take_spare $diode_cell $x $y]
-    lassign [$diode getLocation] diode_x diode_y
-    [$diode findITerm DIODE] connect $net
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    stage [format "antenna: %s takes %s, %.0f um from its loads' middle" $name [$diode getName] \
-      [expr {(abs($diode_x - $x) + abs($diode_y - $y)) / double($dbu)}]]
   }
   global_route -end_incremental
 }

@@ -7,7 +7,7 @@
 proc route_detail {drc_report} {
   set log [file rootname $drc_report]_route.log
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {tee -file $log {detailed_route -output_drc $drc_report -verbose 1}} message]} { return }
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1]} message]} { return }
     if {![string match *DRT-1231* $message]} { error $message }
     set handle [open $log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
