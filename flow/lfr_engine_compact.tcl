@@ -24,6 +24,12 @@ set sequencer_region_width 160.0
 # is at 0.401, and in run release-10 the repair there resized 23,639 cells for the seeds' long nets
 # and kept the sizes, which drew 10.8 mW of the derivative's 12.6 mW over the base (runs/compact-power.rst).
 set place_keep_resize_overflow 0.3
+# Global placement keeps every cell out of the 62 um strip between the south bank row and the core's
+# edge. The south banks' read-address pins sit low on the channel sides and on the bottom edge, and
+# with the channels blocked, the placer with the setting above pulled the sequencer's read-address
+# registers into the strip (59 registers in run release-11, 4 in run release-10). The tree then
+# reached them by repeated edges under the banks and delayed every other leaf to match.
+set south_strip_blockage 1
 
 # Power grid
 # Nine met5 straps a net instead of twelve, crowded over a band 650 um high: wider straps hold the

@@ -23,11 +23,28 @@ if {$placement_anchors} {
   source flow/anchors.tcl
 }
 
+# Keep cells out of the strip under the south bank row
+# Only global placement sees the blockage. The port buffers and ties that belong in the strip come
+# with the repair stage, and repair and legalization may use it. A variant turns it on.
+set south_strip_blockage [expr {[info exists south_strip_blockage] && $south_strip_blockage}]
+if {$south_strip_blockage} {
+  set core [$block getCoreArea]
+  set strip_top [$core yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_sram} { set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}] }
+  }
+  set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $strip_top]
+  stage [format "strip under the south bank row blocked, %.2f um high" [expr {($strip_top - [$core yMin]) / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Place for timing
 stage "timing-driven placement at density $place_density"
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize_overflow {*}$start_options
 if {$placement_anchors} {
   release_anchors
+}
+if {$south_strip_blockage} {
+  odb::dbBlockage_destroy $strip
 }
 
 check_macros
