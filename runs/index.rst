@@ -388,6 +388,15 @@ Records
      - 0 GCells
      - 0 router violations, DRC and LVS clean in all four
      - ``SIGNOFF PASS`` on all four (29, 30, 29, 29 passed); speed grade 18.26 mW clock power (goal 21.6); derivative 126.1 mW on the workload (136.8 in release 1.2); ECO 120 cells added
+   * - ``compact-5``
+     - c20c2d7, 7 threads
+     - global route of the compact derivative with the strip under the south bank row closed to global placement
+     - +0.192 (func, ss_100C_1v60, global route parasitics); +0.098 the stage's own
+     - 0.000
+     - +0.098
+     - 0 GCells
+     - not routed
+     - 3,248,821 um2 of cells; tree stage 228 delay cells (release-11: 486), ``clk`` insertion 5.158 ns (6.262), clock power estimate 13.81 mW (16.04)
 
    * - ``spare-map-1``
      - 794edb7, on run ``release-11``'s ECO files
@@ -436,3 +445,4 @@ Records
    compact-4
    release-11
    spare-map-1
+   compact-5
