@@ -233,9 +233,10 @@ CHECK_STAGE ?= detail_place
 check_floorplan: $(CHECK_BUILD)/$(CHECK_STAGE).odb
 	$(call run_stage,check_floorplan,BUILD_DIR=$(CHECK_BUILD) STAGE=$(CHECK_STAGE) $(OPENROAD_RUN) scripts/check_floorplan.tcl,$(CHECK_BUILD))
 
-# Continuous integration: the function checks, and the flow through global placement and its checks
-# for the base and the derivative side by side, each flow on CI_THREADS threads
-# The kit's copies are made first, since both flows read them.
+# Continuous integration: the function checks, the base's flow through global placement and its
+# checks on CI_THREADS threads, and the derivative's configuration checks, side by side
+# The kit's copies are made first. The derivative's flow stays out of CI, since its placement alone
+# takes longer than CI's aim.
 CI_THREADS ?= 7
 ci: copies
 	@$(MAKE) -k -j3 ci_function ci_base ci_compact THREADS=$(CI_THREADS) || { echo "[make] ci failed"; exit 1; }
@@ -246,15 +247,13 @@ ci_function:
 	$(MAKE) bench_fast
 	scripts/xcheck.sh
 	scripts/xcheck.sh --bench ready_edge
+# With VARIANT=compact, ci_base runs the same on the derivative outside CI.
 ci_base:
 	$(MAKE) chains
 	$(MAKE) check_floorplan CHECK_STAGE=chains
-	signoff run signoff/lfr_engine.toml --early $(BUILD)/chains.odb --out build/signoff/ci_early
+	signoff run $(CONFIG) --early $(BUILD)/chains.odb --out build/signoff/ci_early$(if $(VARIANT),_$(VARIANT))
 ci_compact:
 	signoff run signoff/lfr_engine_compact.toml --only lock,design --out build/signoff/ci_compact_lock
-	$(MAKE) VARIANT=compact chains
-	$(MAKE) VARIANT=compact check_floorplan CHECK_STAGE=chains
-	signoff run signoff/lfr_engine_compact.toml --early build/lfr_engine_compact/chains.odb --out build/signoff/ci_compact_early
 
 # Parasitics of a final database at each corner, for the views and the ECO's timing
 # The arguments are the build folder and its stamps.

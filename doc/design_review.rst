@@ -301,7 +301,8 @@ revision), hunting faults in ordinary operation and against the budgets.
        the synthesized netlist, states that 2.0:1 holds the pins, and
        chooses 2.09:1 for the base's columns.
      - ``signoff run --only lock`` on the derivative (in CI), and the
-       floorplan check with the derivative's settings (in CI)
+       floorplan check with the derivative's settings (``make
+       VARIANT=compact ci_base``, outside CI since run ``ci-1``)
    * - R26
      - The plan placed no sequencer, loader or ring, though the advance
        decision reaches the read-address channels of both column pairs
@@ -344,11 +345,12 @@ revision), hunting faults in ordinary operation and against the budgets.
        outside CI, and it leaves out the late change.
      - minor
      - The derivative has its own make targets and status (R19), CI runs
-       its lock check, its flow through global placement, its floorplan
-       check and ``signoff run --early`` on its placed database, and it
-       carries the frozen base RTL without the late change, as its plan
-       requires.
-     - ``make ci`` (``ci_compact``)
+       its lock and design checks, and it carries the frozen base RTL
+       without the late change, as its plan requires. Its flow through
+       global placement, its floorplan check and ``signoff run --early``
+       on its placed database run outside CI, since its placement alone
+       takes longer than CI's aim (run ``ci-1``).
+     - ``make ci`` (``ci_compact``), ``make VARIANT=compact ci_base``
    * - R30
      - The plan's clock figures were loose. The band's centre line is
        251 um lower than the base's, not 323 um, the output FIFO is about

@@ -19,13 +19,25 @@ ones (``make check_cases``), then runs the sign-off command's lock, design,
 bench, coverage and mutants checks on the base, the lock, design and bench
 checks on the speed grade at 10.0 ns (``make bench_fast``), the four-state
 reset check in Icarus (``scripts/xcheck.sh``) and the ready edge check. The
-second runs the base's flow through the scan chains, the floorplan check
-(``scripts/check_floorplan.tcl``) and the early sign-off on the placed
-database. The third does the same for the compact derivative, after the
-sign-off command's lock and design checks on its configuration (where the
-client's locked limits do not lie beside the checkout, lock is not
-applicable and the design check keeps the run from judging nothing). Each
-flow runs on ``CI_THREADS`` threads (7 unless you give another count).
+second runs the base's flow through the spare islands and the scan chains
+on ``CI_THREADS`` threads (7 unless you give another count), the floorplan
+check (``scripts/check_floorplan.tcl``) and the early sign-off on the
+placed database. The third runs the sign-off command's lock and design
+checks on the compact derivative's configuration (where the client's
+locked limits do not lie beside the checkout, lock is not applicable and
+the design check keeps the run from judging nothing).
+
+The derivative's own flow, floorplan check and early sign-off are left out
+of CI, because its placement alone takes longer than the 20-minute aim,
+1,644 s in run ``compact-5`` and 1,870 s in CI at commit bce1c04, when CI
+took 35 min on an otherwise idle machine. Its two timing-driven passes
+take 94% of the stage, mostly in rebuffering on one thread, so more
+threads would shorten little of it. You run that part with ``make
+VARIANT=compact ci_base``, and ``make signoff_compact`` builds and signs
+off the whole derivative. Timed one at a time at 7 threads on a machine
+shared with other work, the base's job took 1,161 s, the first job 250 s
+and the third 3 s (run ``ci-1``), so CI was estimated at about 19.5 min,
+within the aim but with little margin.
 
 CI took 20 min on a clean checkout of commit f6d95eb with an empty home
 folder, at the default 7 threads on an otherwise idle machine, in a folder

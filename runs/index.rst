@@ -397,6 +397,15 @@ Records
      - 0 GCells
      - not routed
      - 3,248,821 um2 of cells; tree stage 228 delay cells (release-11: 486), ``clk`` insertion 5.158 ns (6.262), clock power estimate 13.81 mW (16.04)
+   * - ``ci-1``
+     - c20c2d7, 7 threads, CI's jobs one at a time
+     - the base's scan chains, floorplan check and early sign-off, as CI runs them
+     - +1.351 (flow mode, placement estimate)
+     - 0.000
+     - not timed
+     - not routed
+     - not routed
+     - base's job 1,161 s (placement 896 s), function checks 250 s, derivative's flow about 1,860 s, which left CI
 
    * - ``spare-map-1``
      - 794edb7, on run ``release-11``'s ECO files
@@ -446,3 +455,4 @@ Records
    release-11
    spare-map-1
    compact-5
+   ci-1
