@@ -18,7 +18,7 @@ bottom edge (``addr1[7]`` and ``addr1[8]``). In the south row those sides
 face the channels between columns 0 and 1 and between columns 2 and 3,
 which soft blockages keep free of cells from the core's edge to 30 um into
 the band. The nearest free sites to those pins are therefore in the strip,
-about 80 um away, and not in the band, about 340 um away. In release-11's
+70 to 100 um away, and not in the band, 320 um or more away. In release-11's
 detailed placement, for example, ``bank_read_address[13]`` stood at (861, 61)
 um and drove ``addr1[4]`` of tile bank 1 through one buffer, and
 ``bank_read_address[24]`` stood at (2153, 58) um and drove ``addr1[6]`` of
@@ -64,8 +64,7 @@ work. Release-11's databases were read from copies in a folder of their own
 The strip of the new detailed placement holds 158 cells besides taps and
 no register. They are 55 buffers of global placement's own repair, 53
 repeaters of the repair stage, 24 port buffers, 16 tie cells and 10 other
-buffers and inverters. ``bank_read_address[13]`` now
-stands at (866, 502) um and ``bank_read_address[24]`` at (2194, 518) um, at
+buffers and inverters. ``bank_read_address[13]`` now stands at (866, 502) um and ``bank_read_address[24]`` at (2194, 518) um, at
 the band's edge above the two read channels, and the core reset synchronizer
 by the clock's channel at y = 768 um.
 
