@@ -302,7 +302,7 @@ revision), hunting faults in ordinary operation and against the budgets.
        chooses 2.09:1 for the base's columns.
      - ``signoff run --only lock`` on the derivative (in CI), and the
        floorplan check with the derivative's settings (``make
-       VARIANT=compact ci_base``, outside CI since run ``ci-1``)
+       VARIANT=compact ci_base``, outside CI since run ``ci-3``)
    * - R26
      - The plan placed no sequencer, loader or ring, though the advance
        decision reaches the read-address channels of both column pairs
@@ -349,7 +349,7 @@ revision), hunting faults in ordinary operation and against the budgets.
        without the late change, as its plan requires. Its flow through
        global placement, its floorplan check and ``signoff run --early``
        on its placed database run outside CI, since its placement alone
-       takes longer than CI's aim (run ``ci-1``).
+       takes longer than CI's aim (run ``ci-3``).
      - ``make ci`` (``ci_compact``), ``make VARIANT=compact ci_base``
    * - R30
      - The plan's clock figures were loose. The band's centre line is

@@ -902,7 +902,7 @@ Islands
 that share one tie cell. It finds the units by queries on their register
 names and puts 2% of the placed cells in islands (64 islands of 23 cells in
 the base, with the first island's ten more, 1,482 cells in run
-``spare-1``), so the derivative and the speed grade get counts
+``spare-3``), so the derivative and the speed grade get counts
 from their own cells. Spares come after synthesis and are not synthesized
 cells, so the utilization rule, the outline and the cell ceiling are
 unchanged.
@@ -953,16 +953,21 @@ stands on the credit margin's registers and also holds two each of
 nand2_2, nor2_2, a21oi_2 and inv_4, a mux2_2 and a second buf_4 for the
 change's last stages. Two islands by the ring's offer register hold
 registers on ``ring_clk``; five stand by the output FIFO and credit count,
-three by the loader and three by the depth select; the rest spread on a
-grid over the standard-cell area, clear of the macros, the keep-out and
-the channels. The placement stage fails when the islands by the credit
+three by the loader and three by the depth select; the rest stand where
+the free-running registers of ``clk`` are densest, 240 um apart or as far
+apart as the count allows, clear of the macros, the keep-out and the
+channels, so that each spare register finds a leaf of the tree nearby
+(runs ``spare-1`` and ``spare-2`` tried a grid and the cells' density,
+and left spare registers up to 995 um from a leaf). The placement stage fails when the islands by the credit
 margin hold less than twice the need.
 
 Every spare gate has its inputs tied low and its output open. A spare
 register has its data input tied low and its reset tied inactive, is
-clocked from its clock's free-running net, so that the tree stage hangs it
-on the nearest leaf, and the scan stage stitches it into a chain, where it
-drives only the next scan input. The spare gates, their ties and the tie
+clocked from its clock's free-running net, and the scan stage stitches it
+into a chain, where it drives only the next scan input. The tree stage
+hangs each spare register on the nearest leaf buffer of its clock once the
+leaves stand, so that spares make no leaf of their own (in run ``spare-1``
+they made 66 and took 201 delay cells more). The spare gates, their ties and the tie
 nets are marked dont_touch, so that repair neither removes nor sizes them.
 The tree figures, clock power and the scan shift simulation count the
 spare registers.
@@ -978,9 +983,12 @@ compares of registered state (design review R39). Each new cell takes the
 free spare of its type nearest the middle of its connections, a new
 register the nearest spare register on its own clock. The stage then moves
 the gates of the advance decision's worst path to spares nearer their path
-neighbours, of the same or a stronger drive, while the slack gains. Base
-cells that the change disconnects stay in place with their inputs tied to
-the nearest island. The changed nets are routed with every cell fixed and
+neighbours, of the same or a stronger drive, while the slack gains. A
+base net whose new loads lie over 20 um from its own pins gets a spare
+buffer of its own for them, and a new gate whose output slew is over 0.3
+ns a stronger spare of its function within 30 um or a spare buffer, in
+both cases only a buffer within 30 um. Base cells that the change
+disconnects stay in place with their inputs tied to the nearest island. The changed nets are routed with every cell fixed and
 fill in place, antennas are repaired with spare diodes, and the stage fails
 if any cell was added, moved, resized or removed, or the fill changed.
 

@@ -36,7 +36,7 @@ threads would shorten little of it. You run that part with ``make
 VARIANT=compact ci_base``, and ``make signoff_compact`` builds and signs
 off the whole derivative. Timed one at a time at 7 threads on a machine
 shared with other work, the base's job took 1,161 s, the first job 250 s
-and the third 3 s (run ``ci-1``), so CI was estimated at about 19.5 min,
+and the third 3 s (run ``ci-3``), so CI was estimated at about 19.5 min,
 within the aim but with little margin.
 
 CI took 20 min on a clean checkout of commit f6d95eb with an empty home

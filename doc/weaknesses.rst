@@ -140,3 +140,28 @@ to the synthesized one in full in ``release-9``, every register included
 (4,141 of 4,141 in the base, 4,147 of 4,147 in the ECO revision), so only
 the synthesis of those arithmetic cones rests on random runs, and the bench
 also runs on both netlists in the ``gatesim`` check.
+
+Metal-only revision
+-------------------
+
+The metal-only revision ``lfr_engine_eco_metal`` is not signed off. Its
+first routed trial on a base with spares (run ``metal-trial-1``) changed no
+cell and passed ``frozen``, ``equiv``, ``structure``, ``crossings`` and
+``antenna``, but read -1.532 ns of setup on the advance decision and 284
+pins over the slew limit: the patch loads the credit margin's outputs and
+base compare nets with spares up to 150 um away, and the stage's estimate
+loads only the new nets, so it read +1.34 ns. The stage now shields such
+base nets and repairs slew with spare buffers (run ``metal-trial-2``).
+Both ring islands hold their registers on ``ring_clk``, so the change's
+``staged_reserved`` bits, on ``clk`` by the ring, took spares 65 and 170 um
+from their logic. The island plan is not fixed until a routed trial
+closes.
+
+Spare cells and the sequencer
+-----------------------------
+
+The 14 islands by the credit margin stand among the sequencer's logic,
+and the base's sequencer classes lost 0.11 to 0.15 ns of setup at global
+route (run ``spare-3``), the advance decision from ``out_credit`` keeping
++0.496 ns. The spare registers also add 30 delay cells to the tree at its
+stage (294 against 264), though each hangs on the nearest existing leaf.

@@ -397,7 +397,7 @@ Records
      - 0 GCells
      - not routed
      - 3,248,821 um2 of cells; tree stage 228 delay cells (release-11: 486), ``clk`` insertion 5.158 ns (6.262), clock power estimate 13.81 mW (16.04)
-   * - ``ci-1``
+   * - ``ci-3``
      - c20c2d7, 7 threads, CI's jobs one at a time
      - the base's scan chains, floorplan check and early sign-off, as CI runs them
      - +1.351 (flow mode, placement estimate)
@@ -416,6 +416,43 @@ Records
      - not routed
      - not routed
      - 104 gates and 6 registers, equal to the patched netlist on 4,096 patterns
+
+   * - ``spare-1``
+     - 794edb7, 7 threads
+     - tree stage of the base with spare islands on a grid (global route stopped)
+     - +0.777 (flow mode, tree stage)
+     - 0.000
+     - +0.094 (tree stage)
+     - not routed
+     - not routed
+     - 64 islands, 1,482 spare cells; 465 delay cells on ``clk`` (release-11: 264), insertion 5.726 ns at the stage (5.299)
+   * - ``spare-2``
+     - working tree after e7ee86b, 7 threads
+     - tree stage, spare registers on the nearest leaf, islands by cell density (global route stopped)
+     - +0.332 (flow mode, tree stage)
+     - 0.000
+     - +0.096 (tree stage)
+     - not routed
+     - not routed
+     - 277 delay cells, 5.342 ns; 30 spare registers over 150 um from their leaf (farthest 995 um), clock pins up to 0.302 ns
+   * - ``spare-3``
+     - b181636 (ECO stage with b0b99b9's retry), 7 threads
+     - sign-off of the base with spare islands where free-running registers are densest
+     - see its record
+     - 0.000
+     - see its record
+     - 0 GCells
+     - see its record
+     - 294 delay cells, 5.346 ns at the stage; farthest spare register 210 um from its leaf; digest in ``eco/base_layers.txt``
+   * - ``metal-trial-1``
+     - b0b99b9 with the spare register fix of 4247c2a, 7 threads, on ``spare-3``'s base
+     - routed metal-only ECO, sign-off groups frozen, slack, electrical and others
+     - -1.532 (advance decision from ``margin[0]``)
+     - -9.498
+     - +0.074
+     - not routed by global route alone
+     - 0 antenna violations after 4 checks
+     - 0 cells changed, 110 spares used, frozen, equiv, structure and crossings pass; 284 pins over the slew limit
 
 .. toctree::
 
@@ -455,4 +492,8 @@ Records
    release-11
    spare-map-1
    compact-5
-   ci-1
+   ci-3
+   spare-1
+   spare-2
+   spare-3
+   metal-trial-1

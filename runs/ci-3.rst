@@ -1,4 +1,4 @@
-Run ci-1: where CI's time goes
+Run ci-3: where CI's time goes
 ==============================
 
 CI passed in 35 min at commit bce1c04 on an otherwise idle machine, against
