@@ -402,8 +402,15 @@ for {set round 1} {$round <= 16} {incr round} {
 # the advance decision from registered state to -1.53 ns, where the estimate, which loads only the
 # new nets, read +1.34 ns. A net gets the buffer when its new loads lie over 20 um in all from its
 # own pins.
+# A buffer farther than buffer_reach um from the loads that it is to drive would add more wire than
+# it takes off: in run metal-trial-2 the repair took buffers up to 2.1 mm away.
 set detour_limit 20.0
+set buffer_reach 30.0
 set spare_buffer sky130_fd_sc_hd__buf_4
+proc distance_to {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
 set used_names [lmap inst [dict values $assigned] { $inst getName }]
 set shields 0
 foreach name [dict keys $touched] {
@@ -438,7 +445,12 @@ foreach name [dict keys $touched] {
     set detour [expr {$detour + $nearest}]
   }
   if {$detour <= $detour_limit} continue
-  set buffer [take_spare $spare_buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  set buffer [nearest_free $spare_buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] 1]
+  if {$buffer eq "" || [distance_to $buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] > $buffer_reach} {
+    stage [format "shield: %s keeps %d new loads %.0f um from its own pins, with no spare buffer within %.0f um" $name [llength $loads] $detour $buffer_reach]
+    continue
+  }
+  set buffer [take_spare $spare_buffer {*}[$buffer getLocation]]
   untie $buffer
   incr shields
   set shielded [odb::dbNet_create $block ${eco_prefix}_net_shield_$shields]
@@ -489,6 +501,11 @@ for {set round 1} {$round <= 3} {incr round} {
       break
     }
     if {$done} { incr repaired; continue }
+    set buffer [lindex [nearest_free $spare_buffer $x $y 1] 0]
+    if {$buffer eq "" || [distance_to $buffer $x $y] > $buffer_reach} {
+      stage [format "slew: %s at %.3f ns, no stronger spare within 30 um and no spare buffer within %.0f um" $name $slew $buffer_reach]
+      continue
+    }
     set buffer [take_spare $spare_buffer $x $y]
     untie $buffer
     incr buffers
