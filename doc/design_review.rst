@@ -479,8 +479,9 @@ revision), hunting faults in ordinary operation and against the budgets.
        between compares of registered state; a routed trial of the
        metal-only change times the advance decision before the spare plan
        is fixed.
-     - Run ``spare-map-1`` (the select, 104 gates); run ``metal-trial-1``
-       (routed trial); the metal-only revision's sign-off timing
+     - Run ``spare-map-1`` (the select, 104 gates); runs ``metal-trial-1``
+       to ``metal-trial-3`` (routed trials, -1.532 and -1.683 ns, open); the
+       metal-only revision's sign-off timing
    * - R40
      - The metal-only revision's frozen table starts at the base final
        database that the same checkout rebuilds. A later flow change that

@@ -150,8 +150,10 @@ cell and passed ``frozen``, ``equiv``, ``structure``, ``crossings`` and
 ``antenna``, but read -1.532 ns of setup on the advance decision and 284
 pins over the slew limit: the patch loads the credit margin's outputs and
 base compare nets with spares up to 150 um away, and the stage's estimate
-loads only the new nets, so it read +1.34 ns. The stage now shields such
-base nets and repairs slew with spare buffers (run ``metal-trial-2``).
+loads only the new nets, so it read +1.34 ns. Shields and slew repairs
+with spare buffers within 30 um did not help (run ``metal-trial-3``,
+-1.683 ns), since the change's gates stand on spares of 14 islands up to
+220 um apart and most of its slow nets had no spare buffer near.
 Both ring islands hold their registers on ``ring_clk``, so the change's
 ``staged_reserved`` bits, on ``clk`` by the ring, took spares 65 and 170 um
 from their logic. The island plan is not fixed until a routed trial

@@ -227,3 +227,20 @@ proc net_slew {net} {
   }
   return $worst
 }
+
+# The um from each of some load pins to the nearest of other pins, summed
+proc detour {loads own} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach other $own {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest ne ""} { set total [expr {$total + $nearest}] }
+  }
+  return $total
+}

@@ -279,17 +279,7 @@ foreach name [dict keys $touched] {
     }
   }
   if {[llength $loads] == 0} continue
-  set detour 0.0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    set nearest ""
-    foreach other $own {
-      lassign [$other getAvgXY] found other_x other_y
-      set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
-      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-    }
-    set detour [expr {$detour + $nearest}]
-  }
+  set detour [detour $loads $own]
   set slew [net_slew $net]
   if {$slew <= $slew_limit && $detour <= $detour_limit} continue
   set driver_pin [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]

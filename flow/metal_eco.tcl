@@ -429,20 +429,13 @@ foreach name [dict keys $touched] {
     }
   }
   if {![llength $loads]} continue
-  set detour 0.0
+  set detour [detour $loads $own]
   set sum_x 0
   set sum_y 0
   foreach iterm $loads {
     lassign [$iterm getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
-    set nearest ""
-    foreach other $own {
-      lassign [$other getAvgXY] found other_x other_y
-      set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
-      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
-    }
-    set detour [expr {$detour + $nearest}]
   }
   if {$detour <= $detour_limit} continue
   set buffer [nearest_free $spare_buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] 1]

@@ -438,11 +438,11 @@ Records
    * - ``spare-3``
      - b181636 (ECO stage with b0b99b9's retry), 7 threads
      - sign-off of the base with spare islands where free-running registers are densest
-     - see its record
+     - +0.778
      - 0.000
-     - see its record
+     - +0.074
      - 0 GCells
-     - see its record
+     - DRC and LVS clean; 29 passed, ``record`` fails on 2.2% more cell area
      - 294 delay cells, 5.346 ns at the stage; farthest spare register 210 um from its leaf; digest in ``eco/base_layers.txt``
    * - ``metal-trial-1``
      - b0b99b9 with the spare register fix of 4247c2a, 7 threads, on ``spare-3``'s base
@@ -453,6 +453,25 @@ Records
      - not routed by global route alone
      - 0 antenna violations after 4 checks
      - 0 cells changed, 110 spares used, frozen, equiv, structure and crossings pass; 284 pins over the slew limit
+
+   * - ``metal-trial-2``
+     - 4247c2a, 7 threads, on ``spare-3``'s base
+     - metal-only stage stopped in its slew repair, before routing
+     - not routed (estimate +0.126 after 46 shields)
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - slew repair took spare buffers 1.2 to 2.1 mm away
+   * - ``metal-trial-3``
+     - b18e9e2, 7 threads, on ``spare-3``'s base
+     - routed metal-only ECO with near buffers only, sign-off groups
+     - -1.683 (advance decision from ``margin[0]``)
+     - -10.72
+     - +0.074
+     - not routed by global route alone
+     - 0 antenna violations after 2 checks
+     - 0 cells changed, 123 spares used, frozen, equiv, structure and crossings pass; 281 pins over the slew limit
 
 .. toctree::
 
@@ -497,3 +516,5 @@ Records
    spare-2
    spare-3
    metal-trial-1
+   metal-trial-2
+   metal-trial-3

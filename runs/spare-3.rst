@@ -153,3 +153,51 @@ Sign-off
 
 ``signoff run signoff/lfr_engine.toml`` with its own ``--out``, on the
 final database and a GDS written by the flow's ``gds.py`` outside make.
+
+::
+
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  record       15 of 16 items passed
+            fail cell_area_um2: 5.6446e+05, recorded as 5.5248e+05 (within 1.1e+04)
+    SIGNOFF FAIL lfr_engine (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the base passes with the spares in but ``record``, which
+compares with release 1.3's row in ``runs/signoff.csv``: the spares add
+11,981 um2 (2.2%) of cells, over the record's 2%. The release's recorded
+run renews that row.
+
+.. list-table:: Sign-off figures against release 1.3's base
+   :header-rows: 1
+
+   * - Figure
+     - ``release-11``
+     - ``spare-3``
+   * - Setup, hold (ns)
+     - +0.699, +0.075
+     - +0.778, +0.074
+   * - Mean insertion of ``clk`` (ns), skew (ns)
+     - 4.668, 0.423
+     - 4.760, 0.436
+   * - Clock power (mW)
+     - 14.85
+     - 15.00
+   * - Power on the workload (mW), IR drop
+     - 125.18, 0.86%
+     - 125.81, 0.87%
+   * - Cell area (um2), placed cells
+     - 552,480, 79,041
+     - 564,461, 80,677
+   * - Port skew (ns)
+     - 0.219
+     - 0.223
+
+The spares cost 0.14 mW of clock power against the plan's 0.5 mW, 0.09 ns
+of mean insertion and 1.1% more power on the workload, and the tree
+targets stay missed as in release 1.3.
