@@ -79,6 +79,16 @@ the tree reaches under the banks with repeaters (two more levels): the
 only two leaf drivers that the balancing left without a delay cell stand
 there (run ``release-11``, ``scripts/tree_leaves.py``).
 
+For release 1.4 the derivative's global placement runs with a blockage
+over that strip, taken off right after it (``south_strip_blockage`` in
+``flow/lfr_engine_compact.tcl``), and keeps the setting of 0.3. At the
+tree stage the strip holds no register, the tree has 228 delay cells
+(486 in release 1.3) and 5.158 ns of mean insertion at the stage (6.262),
+and the clock power estimate with release 1.3's workload activity is
+13.81 mW (16.04); global route reads +0.192 ns (run ``compact-5``, with
+its tree picture). The derivative has not been routed since, so
+``signoff/pending`` keeps release 1.3's figures until the release.
+
 Run ``release-10`` built the derivative beside both revisions at commit
 ac98985, and the sign-off command read ``SIGNOFF PASS lfr_engine_compact:
 29 passed`` on ``signoff/lfr_engine_compact.toml``, with DRC, LVS, timing,
@@ -140,7 +150,8 @@ own tree targets are missed on the derivative as on the base, by the same
 tree stage: the mean insertion delay of ``clk`` (5.965 ns against 3.5 ns)
 and the delay cells (486 against 60). ``signoff/pending`` lists them as the
 project's own rows ``compact_tree_insertion`` and
-``compact_tree_delay_cells``. No attempt on them was made on the derivative.
+``compact_tree_delay_cells``. The fix of run ``compact-5`` brings the
+derivative's tree back to about release 1.2's, not to the targets.
 
 Speed grade
 -----------
