@@ -204,6 +204,6 @@ targets stay missed as in release 1.3.
 
 The functional ECO revision, built by ``make eco_change`` on this base,
 adds or moves 118 cells before its timing repair and reads the advance
-decision at +0.609 ns in its own timing (+0.597 ns at release 1.3's sign-
-off); the patch leaves the spares alone (``--exclude "spare_*"``). It was
-not signed off in this run.
+decision at +0.609 ns in its own timing (+0.597 ns at release 1.3's
+sign-off); the patch leaves the spares alone (``--exclude "spare_*"``). It
+was not signed off in this run.
