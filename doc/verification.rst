@@ -37,7 +37,13 @@ VARIANT=compact ci_base``, and ``make signoff_compact`` builds and signs
 off the whole derivative. Timed one at a time at 7 threads on a machine
 shared with other work, the base's job took 1,161 s, the first job 250 s
 and the third 3 s (run ``ci-3``), so CI was estimated at about 19.5 min,
-within the aim but with little margin.
+within the aim but with little margin. Run whole, at commit 84a5356 on a
+clean clone with an empty home folder and no other work on the machine,
+CI passed in 1,563 s (26 min), still above the aim: the base's placement
+took 1,199 s beside the first job's checks, against 896 to 925 s alone
+(runs ``ci-3`` and ``spare-3``), and the spare stage adds 16 s. CI is not
+yet within 20 minutes; sharing the machine between the base's placement
+and the function checks is the part to measure next.
 
 CI took 20 min on a clean checkout of commit f6d95eb with an empty home
 folder, at the default 7 threads on an otherwise idle machine, in a folder
