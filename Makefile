@@ -41,7 +41,7 @@ STAGES := floorplan macros pins pdn scan place spares chains repair detail_place
 
 .PHONY: all synth copies $(STAGES) eco eco_sources gds views final_report report image image_final unit_picture tree_picture check_floorplan power_sources ci signoff cases bench xcheck ready_edge scan_shift clean FORCE
 .PHONY: base_digest check_base_digest metal_change metal_gds check_base_layers metal_views metal_final_report signoff_metal release_metal
-.PHONY: strip_demand gate_groups path_classes class_table check_cases bench_fast ci_function ci_base ci_compact signoff_compact release_compact signoff_fast release_fast clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
+.PHONY: strip_demand gate_groups path_classes class_table check_cases bench_fast ci_function ci_function_beside ci_base ci_compact signoff_compact release_compact signoff_fast release_fast clock_power eco_synth eco_change eco_gds eco_views eco_final_report signoff_base signoff_eco release release_base release_eco
 all: report image check_floorplan
 
 # Redo a stage only when the content of its inputs changes
@@ -233,14 +233,18 @@ CHECK_STAGE ?= detail_place
 check_floorplan: $(CHECK_BUILD)/$(CHECK_STAGE).odb
 	$(call run_stage,check_floorplan,BUILD_DIR=$(CHECK_BUILD) STAGE=$(CHECK_STAGE) $(OPENROAD_RUN) scripts/check_floorplan.tcl,$(CHECK_BUILD))
 
-# Continuous integration: the function checks, the base's flow through global placement and its
+# Continuous integration: the function checks, the base's flow through the scan chains and its
 # checks on CI_THREADS threads, and the derivative's configuration checks, side by side
 # The kit's copies are made first. The derivative's flow stays out of CI, since its placement alone
-# takes longer than CI's aim.
-CI_THREADS ?= 7
+# takes longer than CI's aim. The base's flow sets CI's time, so the function checks run at the
+# lowest priority beside it: at normal priority they took its placement from 896 s alone to 1,199 s
+# (CI at commit 84a5356).
+CI_THREADS ?= 14
 ci: copies
-	@$(MAKE) -k -j3 ci_function ci_base ci_compact THREADS=$(CI_THREADS) || { echo "[make] ci failed"; exit 1; }
+	@$(MAKE) -k -j3 ci_function_beside ci_base ci_compact THREADS=$(CI_THREADS) || { echo "[make] ci failed"; exit 1; }
 	@echo "[make] ci passed"
+ci_function_beside:
+	nice -n 19 $(MAKE) ci_function
 ci_function:
 	$(MAKE) check_cases
 	signoff run signoff/lfr_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function

@@ -901,8 +901,7 @@ Islands
 ``flow/spares.tcl`` places the spares after global placement, in islands
 that share one tie cell. It finds the units by queries on their register
 names and puts 2% of the placed cells in islands (64 islands of 23 cells in
-the base, with the first island's ten more, 1,482 cells in run
-``spare-3``), so the derivative and the speed grade get counts
+the base, with the first island's eight more, 1,480 cells), so the derivative and the speed grade get counts
 from their own cells. Spares come after synthesis and are not synthesized
 cells, so the utilization rule, the outline and the cell ceiling are
 unchanged.
@@ -920,12 +919,12 @@ unchanged.
    * - sdfxtp_1
      - 1
      - register without reset
-   * - nand2_1, nor2_1, a21oi_1
+   * - nand2_2, nor2_2, a21oi_2
      - 3 each
-     - logic
-   * - o21ai_0
+     - logic, x2 drive
+   * - o21ai_2
      - 2
-     - logic
+     - logic, x2 drive
    * - xor2_1, xnor2_1, mux2_1
      - 1 each
      - compares and selects
@@ -946,14 +945,20 @@ The mix follows the late change mapped onto these types (run
 ``spare-map-1``): 24 nand2, 22 nor2, 22 a21oi, 22 inverters, 9 o21ai, 2
 xor2, 2 xnor2, one mux2 and six registers. The register kinds are the scan
 twins of what the change adds, so a spare register already sits in a chain.
-Fourteen islands stand within 300 um of the sequencer's credit margin, and
-there hold at least twice what the change needs of each type (42 nand2,
-nor2, a21oi and inverters against 21, 19, 19 and 20). The first of them
-stands on the credit margin's registers and also holds two each of
-nand2_2, nor2_2, a21oi_2 and inv_4, a mux2_2 and a second buf_4 for the
-change's last stages. Two islands by the ring's offer register hold
-registers on ``ring_clk``; five stand by the output FIFO and credit count,
-three by the loader and three by the depth select; the rest stand where
+The common gates are x2 drives: on x1 and o21ai_0 spares the routed change
+broke the 0.5 ns slew limit on its nets of 40 to 200 um, and its advance
+decision missed by 1.5 to 1.7 ns (runs ``metal-trial-1`` and
+``metal-trial-3``). Fourteen islands stand within 70 um of the sequencer's
+credit margin, on rings 35 um apart, where the change's mapping places its
+cone within about 40 um of the margin's registers, and hold at least twice
+what the change needs of each type within 300 um (42 nand2, nor2, a21oi and
+inverters against 21, 19, 19 and 20). The first of them stands on the
+credit margin's registers and also holds two each of nand2_4, nor2_4 and
+inv_4, a mux2_2 and a second buf_4 for the change's last stages. Two
+islands by the ring's offer register hold registers on ``ring_clk``, and
+one by the ring's staged field registers on ``clk`` for the change's
+staged bits, at least 40 um from the others; five stand by the output FIFO
+and credit count, three by the loader and three by the depth select; the rest stand where
 the free-running registers of ``clk`` are densest, 240 um apart or as far
 apart as the count allows, clear of the macros, the keep-out and the
 channels, so that each spare register finds a leaf of the tree nearby
@@ -981,7 +986,12 @@ netlist and maps the change onto the spare types only. Every net that
 and the two join in one select, so that ``out_credit`` only selects between
 compares of registered state (design review R39). Each new cell takes the
 free spare of its type nearest the middle of its connections, a new
-register the nearest spare register on its own clock. The stage then moves
+register the nearest spare register on its own clock. Each base input of
+a new cell takes, of the base nets that equal it in the patched base on
+the patch's 4,096 patterns, the one with a pin nearest the cell's spare.
+The stage's timing loads each new net with 0.2 fF per um of its pin box,
+and each base net that gains loads with its extracted wire and 0.2 fF per
+um of a tree that joins the new loads to its own pins. The stage then moves
 the gates of the advance decision's worst path to spares nearer their path
 neighbours, of the same or a stronger drive, while the slack gains. A
 base net whose new loads lie over 20 um from its own pins gets a spare

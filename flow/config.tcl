@@ -93,23 +93,29 @@ set placement_anchors 0
 
 # Spare cells (flow/spares.tcl), about 2% of the placed cells in islands that share one tie cell
 # The mix follows the late change mapped onto the spare types (run spare-map-1): 24 nand2, 22 nor2,
-# 22 a21oi, 22 inverters, 9 o21ai, 2 xor2, 2 xnor2, 1 mux2 and 6 registers.
+# 22 a21oi, 22 inverters, 9 o21ai, 2 xor2, 2 xnor2, 1 mux2 and 6 registers. The common gates are x2
+# drives: on run spare-3's base the change on x1 and o21ai_0 spares broke the 0.5 ns slew limit on
+# nets of 40 to 200 um (runs metal-trial-1 and metal-trial-3).
 set spare_fraction 0.02
 set spare_island {
   sky130_fd_sc_hd__sdfrtp_1 1 sky130_fd_sc_hd__sdfxtp_1 1
-  sky130_fd_sc_hd__nand2_1 3 sky130_fd_sc_hd__nor2_1 3 sky130_fd_sc_hd__a21oi_1 3 sky130_fd_sc_hd__o21ai_0 2
+  sky130_fd_sc_hd__nand2_2 3 sky130_fd_sc_hd__nor2_2 3 sky130_fd_sc_hd__a21oi_2 3 sky130_fd_sc_hd__o21ai_2 2
   sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__xnor2_1 1 sky130_fd_sc_hd__mux2_1 1
   sky130_fd_sc_hd__inv_2 3 sky130_fd_sc_hd__buf_4 1 sky130_fd_sc_hd__diode_2 2
 }
 # The first island, on the credit margin, also holds stronger drives for the change's last stages
 set spare_near_extra {
-  sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 sky130_fd_sc_hd__a21oi_2 2 sky130_fd_sc_hd__inv_4 2
+  sky130_fd_sc_hd__nand2_4 2 sky130_fd_sc_hd__nor2_4 2 sky130_fd_sc_hd__inv_4 2
   sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__buf_4 1
 }
 # Islands by units: name, register query, count, clock, ring step in um
+# The credit margin's 14 islands stand within 70 um of its registers, so that the change's cone,
+# which its mapping places within 40 um of them, lies on one cluster (run metal-trial-3 spread it
+# over islands up to 220 um apart). The ring's staged field gets a clk island for its new registers.
 set spare_unit_islands {
-  sequencer {^u_sequencer\.margin} 14 clk 110.0
+  sequencer {^u_sequencer\.margin} 14 clk 35.0
   ring {^u_ring\.offer} 2 ring_clk 60.0
+  ring_staged {^u_ring\.staged} 1 clk 60.0
   output {^u_output\.} 5 clk 120.0
   loader {^u_loader\.} 3 clk 100.0
   depth {^u_depth\.} 3 clk 120.0
@@ -120,8 +126,8 @@ set spare_spacing 240.0
 set spare_margin_pattern {^u_sequencer\.margin}
 set spare_reach 300.0
 set spare_margin_need {
-  sky130_fd_sc_hd__nand2_1 21 sky130_fd_sc_hd__nor2_1 19 sky130_fd_sc_hd__a21oi_1 19 sky130_fd_sc_hd__inv_2 20
-  sky130_fd_sc_hd__o21ai_0 9 sky130_fd_sc_hd__xor2_1 2 sky130_fd_sc_hd__xnor2_1 2 sky130_fd_sc_hd__mux2_1 1
+  sky130_fd_sc_hd__nand2_2 21 sky130_fd_sc_hd__nor2_2 19 sky130_fd_sc_hd__a21oi_2 19 sky130_fd_sc_hd__inv_2 20
+  sky130_fd_sc_hd__o21ai_2 9 sky130_fd_sc_hd__xor2_1 2 sky130_fd_sc_hd__xnor2_1 2 sky130_fd_sc_hd__mux2_1 1
   sky130_fd_sc_hd__sdfrtp_1 3
 }
 

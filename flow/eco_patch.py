@@ -13,6 +13,8 @@ from collections import defaultdict
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 MAX_NEAREST_PINS = 64
+# Equal base nets listed after the chosen one on a base pin line of the patch
+EQUAL_NETS_LISTED = 8
 # Operator and operand count of each block of a word: densities of 1/2, 1/4, 3/4, 1/8, 7/8, 1/16, 15/16, 1/32, 31/32
 DENSITIES = [("and", 1)] * 7 + [("and", 2), ("or", 2), ("and", 3), ("or", 3), ("and", 4), ("or", 4), ("and", 5), ("or", 5), ("and", 1)]
 
@@ -620,17 +622,33 @@ def main():
     stage("placed the new cells in %d rounds" % (iteration + 1))
 
     # Resolve each pin to one net: the nearest of equal base nets, or a new net
+    # The other equal base nets, nearest first, follow on the pin's line, so that a stage that puts
+    # the cell elsewhere can take the one nearest its final place.
     connections = []
+    others = {}
     for entry in patch:
         here = positions[entry["name"]]
         for pin, (kind, target) in sorted(entry["pins"].items()):
             connections.append((entry["name"], pin, kind, nearest(target, here) if kind == "base" else target))
+            if kind == "base" and len(target) > 1:
+                ranked = sorted(target, key=lambda net: abs(net_info[net][1] - here[0]) + abs(net_info[net][2] - here[1]))
+                others[(entry["name"], pin)] = ranked[1:1 + EQUAL_NETS_LISTED]
     released = [base.drivers[root] for root in redrive]
     for name, pin, (kind, target) in reconnections:
         connections.append((name, pin, "reconnect_" + kind, nearest(target, net_info[base.instances[name][1][pin]][1:3]) if kind == "base" else target))
 
     # Check the patched base against the new netlist on fresh patterns
-    verify(base, new, cells, functions, patch, released, connections, arguments.inserted)
+    patched_values = verify(base, new, cells, functions, patch, released, connections, arguments.inserted)
+
+    # Keep only the listed nets that stay equal to the chosen one in the patched base on those patterns
+    chosen = {(name, pin): target for name, pin, kind, target in connections if kind == "base"}
+    dropped = 0
+    for key, nets in others.items():
+        kept = [net for net in nets if patched_values.get(net) == patched_values.get(chosen[key])]
+        dropped += len(nets) - len(kept)
+        others[key] = kept
+    stage("%d equal base nets listed on %d pins, %d dropped as unequal in the patched base" % (
+        sum(len(nets) for nets in others.values()), len(others), dropped))
 
     # Write the patch
     with open(arguments.out, "w") as handle:
@@ -646,7 +664,8 @@ def main():
             if kind.startswith("reconnect_"):
                 handle.write("reconnect %s %s %s %s\n" % (odb_name(name), pin, kind[len("reconnect_"):], target))
             else:
-                handle.write("%s %s %s %s\n" % (kind, odb_name(name), pin, target))
+                alternatives = "".join(" " + database_names[net] for net in others.get((name, pin), []))
+                handle.write("%s %s %s %s%s\n" % (kind, odb_name(name), pin, target, alternatives))
     copied = sum(1 for entry in patch if entry["copied"] and not entry["flop"])
     inverters = sum(1 for entry in patch if not entry["copied"])
     stage("%d flip-flops, %d copied gates and %d inverters in %s" % (len(added), copied, inverters, arguments.out))
@@ -919,6 +938,7 @@ def verify(base, new, cells, functions, patch, released, connections, inserted):
     if mismatches:
         raise SystemExit("[eco_patch] the patched base differs from the new netlist at %d points, such as %s" % (len(mismatches), mismatches[:5]))
     stage("patched base equals the new netlist at every register input and output port on %d fresh patterns" % WIDTH)
+    return patched_values
 
 
 def clock_port(netlist, net):

@@ -11,12 +11,10 @@ set new_netlist $::env(NEW_NETLIST)
 set cell_limit 0
 set eco_prefix metal_eco
 
-# The spare types that the change maps onto, the inverter of an inverted base net, and the late input
-# that only selects between compares of registered state at the change's outputs (design review R39)
-set spare_map_cells {
-  sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_0
-  sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_4
-}
+# The spare types that the change maps onto (the island mix's gates in flow/config.tcl), the inverter
+# of an inverted base net, and the late input that only selects between compares of registered state
+# at the change's outputs (design review R39)
+set spare_map_cells [lmap {master count} $spare_island { expr {[regexp {__(s?e?df|diode)} $master] ? [continue] : $master} }]
 set spare_inverter sky130_fd_sc_hd__inv_2
 set spare_select out_credit
 set spare_select_cell sky130_fd_sc_hd__mux2_1
@@ -99,8 +97,10 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 set clock_ports {}
+set equal_nets {}
 foreach words $lines {
   if {[lindex $words 0] eq "clock"} { dict set clock_ports [lindex $words 1] [lindex $words 3] }
+  if {[lindex $words 0] eq "base" && [llength $words] > 4} { dict set equal_nets [lrange $words 1 2] [lrange $words 3 end] }
 }
 
 # Give each new cell the free spare of its type nearest the patch's place for it
@@ -229,8 +229,108 @@ foreach name [dict keys $touched] {
 }
 stage "[llength $idle] base cells left idle with their inputs tied"
 
-# Timing with the new nets loaded by length
+# Take for each base input of a new cell the equal base net with a pin nearest the cell's spare
+# The patch chose among equal base nets by the cell's place in the patch, before it had a spare: in
+# run metal-trial-3 base nets gained loads up to 434 um from their own pins.
+proc retap {} {
+  set block [ord::get_db_block]
+  set changed 0
+  dict for {key names} $::equal_nets {
+    lassign $key name pin
+    set iterm [[instance_of $name] findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || ([$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]])} continue
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        lassign [$other getAvgXY] found other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+      }
+    }
+    if {$best ne "" && [lindex $best 1] ne [$iterm getNet]} {
+      attach $iterm [lindex $best 1]
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Timing with the new nets loaded by length, and the base nets that gain new loads by the wire to them
+# The stage's estimate loaded only the new nets and read +1.34 ns where sign-off read -1.53 ns
+# (run metal-trial-1): a base net's extracted wire does not reach its new loads. Each such net gets its
+# extracted wire capacitance and new_wire_cap for each um of a tree that joins the new loads to the
+# net's own pins. A load set on a net stands for its extracted wire in the delay calculation.
+# A changed base net, with its load pins on the change's spares and its other pins, or nothing for a
+# net of the patch, a tie net or a supply
+proc base_net_loads {name used_names} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match ${::eco_prefix}_* $name]
+      || [regexp {^spare_\d+_(low|high)$} $name]} { return {} }
+  set loads {}
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [lsearch -exact $used_names [[$iterm getInst] getName]] >= 0} {
+      lappend loads $iterm
+    } else {
+      lappend own $iterm
+    }
+  }
+  list $net $loads $own
+}
+rename load_new_nets load_patch_nets
+set base_wire {}
+# The um of wire that joins new load pins to a net's own pins, each load in turn to the nearest pin
+# that is joined already (a spanning tree grown from the own pins)
+proc tree_detour {loads own} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set joined [lmap iterm $own { lrange [$iterm getAvgXY] 1 2 }]
+  set waiting [lmap iterm $loads { lrange [$iterm getAvgXY] 1 2 }]
+  if {![llength $joined]} { return 0.0 }
+  set total 0.0
+  while {[llength $waiting]} {
+    set best ""
+    for {set index 0} {$index < [llength $waiting]} {incr index} {
+      lassign [lindex $waiting $index] x y
+      foreach point $joined {
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+      }
+    }
+    lassign $best distance index
+    set total [expr {$total + $distance / double($dbu)}]
+    lappend joined [lindex $waiting $index]
+    set waiting [lreplace $waiting $index $index]
+  }
+  return $total
+}
+proc load_base_nets {quiet} {
+  set scene [sta::find_scene slow]
+  set used_names [lmap inst [dict values $::assigned] { $inst getName }]
+  set count 0
+  foreach name [dict keys $::touched] {
+    set split [base_net_loads $name $used_names]
+    if {![llength $split]} continue
+    lassign $split net loads own
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$sta_net eq ""} continue
+    if {![dict exists $::base_wire $name]} {
+      if {![llength $loads]} continue
+      dict set ::base_wire $name [expr {[$sta_net wire_capacitance $scene max] * 1e12}]
+    }
+    set_load [expr {[dict get $::base_wire $name] + [tree_detour $loads $own] * $::new_wire_cap}] $sta_net
+    incr count
+  }
+  if {!$quiet} { stage "$count base nets loaded with the wire to their new loads" }
+}
+proc load_new_nets {{quiet 0}} {
+  load_patch_nets $quiet
+  load_base_nets $quiet
+}
 read_new_wires
+stage "[retap] base inputs of new cells moved to an equal base net nearer their spare"
 load_new_nets
 advance_slack "patched on spares, new wires loaded by length"
 
@@ -324,9 +424,10 @@ proc place_gates {} {
 }
 for {set round 1} {$round <= 3} {incr round} {
   set moved [place_gates]
+  set retapped [retap]
   load_new_nets
-  advance_slack "spare placement $round, $moved gates moved to nearer spares"
-  if {$moved == 0} break
+  advance_slack "spare placement $round, $moved gates moved to nearer spares, $retapped base inputs moved"
+  if {$moved == 0 && $retapped == 0} break
 }
 
 # Move the new gates of the advance path onto spares nearer their path neighbours, of the same
@@ -414,20 +515,11 @@ proc distance_to {inst x y} {
 set used_names [lmap inst [dict values $assigned] { $inst getName }]
 set shields 0
 foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match ${eco_prefix}_* $name]
-      || [regexp {^spare_\d+_(low|high)$} $name]} continue
+  set split [base_net_loads $name $used_names]
+  if {![llength $split]} continue
+  lassign $split net loads own
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [string match spare_* [[$driver getInst] getName]]} continue
-  set loads {}
-  set own {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [lsearch -exact $used_names [[$iterm getInst] getName]] >= 0} {
-      lappend loads $iterm
-    } else {
-      lappend own $iterm
-    }
-  }
   if {![llength $loads]} continue
   set detour [detour $loads $own]
   set sum_x 0

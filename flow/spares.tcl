@@ -202,9 +202,21 @@ set clk_net [free_clock_net clk]
 set ring_net [free_clock_net ring_clk]
 set sites {}
 set number 0
+# A unit's site stays at least island_gap um from the sites of the units before it, so that the ring's
+# staged field, whose registers stand among the offer's, gets an island of its own.
+set island_gap 40.0
 foreach {unit pattern count clock step} $spare_unit_islands {
   lassign [instance_centre $pattern] centre_x centre_y
-  set unit_sites [ring_sites $centre_x $centre_y $count $step]
+  set unit_sites {}
+  foreach site [ring_sites $centre_x $centre_y [expr {4 * $count + 8}] $step] {
+    set near 0
+    foreach taken $sites {
+      if {abs([lindex $site 0] - [lindex $taken 0]) + abs([lindex $site 1] - [lindex $taken 1]) < $island_gap} { set near 1; break }
+    }
+    if {!$near} { lappend unit_sites $site }
+    if {[llength $unit_sites] == $count} break
+  }
+  if {[llength $unit_sites] < $count} { error "spares: unit $unit finds $count sites only [llength $unit_sites] clear of the other units'" }
   foreach site $unit_sites {
     incr number
     set mix $spare_island
