@@ -480,8 +480,11 @@ revision), hunting faults in ordinary operation and against the budgets.
        metal-only change times the advance decision before the spare plan
        is fixed.
      - Run ``spare-map-1`` (the select, 104 gates); runs ``metal-trial-1``
-       to ``metal-trial-3`` (routed trials, -1.532 and -1.683 ns, open); the
-       metal-only revision's sign-off timing
+       to ``metal-trial-3`` (routed trials on x1 islands up to 220 um
+       apart, -1.532 and -1.683 ns); runs ``metal-trial-5`` and
+       ``metal-trial-8`` on x2 islands within 70 um of the credit margin
+       (+0.796 and +0.798 ns, the slew limit still missed on 9 base nets,
+       open); the metal-only revision's sign-off timing
    * - R40
      - The metal-only revision's frozen table starts at the base final
        database that the same checkout rebuilds. A later flow change that

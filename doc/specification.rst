@@ -993,11 +993,15 @@ The stage's timing loads each new net with 0.2 fF per um of its pin box,
 and each base net that gains loads with its extracted wire and 0.2 fF per
 um of a tree that joins the new loads to its own pins. The stage then moves
 the gates of the advance decision's worst path to spares nearer their path
-neighbours, of the same or a stronger drive, while the slack gains. A
-base net whose new loads lie over 20 um from its own pins gets a spare
-buffer of its own for them, and a new gate whose output slew is over 0.3
-ns a stronger spare of its function within 30 um or a spare buffer, in
-both cases only a buffer within 30 um. Base cells that the change
+neighbours, of the same or a stronger drive, while the slack gains. It
+then repairs slew, worst net first, on every net whose estimate is over
+0.4 ns, 0.1 ns below the limit: a new gate takes a stronger spare of its
+function within 30 um, and a new gate, a spare register or a base net
+that drives new loads gets a repeater for them, a spare buffer or else two
+free spare inverters (a nor2_2 with its B input tied low may serve as the
+first), within 30 um in the first round and 45 um in the later ones. A
+base net whose new loads lie over 60 um from its own pins gets a buffer
+where it would reach them, so that its own wire stays short. Base cells that the change
 disconnects stay in place with their inputs tied to the nearest island. The changed nets are routed with every cell fixed and
 fill in place, antennas are repaired with spare diodes, and the stage fails
 if any cell was added, moved, resized or removed, or the fill changed.

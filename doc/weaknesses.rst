@@ -144,26 +144,33 @@ also runs on both netlists in the ``gatesim`` check.
 Metal-only revision
 -------------------
 
-The metal-only revision ``lfr_engine_eco_metal`` is not signed off. Its
-first routed trial on a base with spares (run ``metal-trial-1``) changed no
-cell and passed ``frozen``, ``equiv``, ``structure``, ``crossings`` and
-``antenna``, but read -1.532 ns of setup on the advance decision and 284
-pins over the slew limit: the patch loads the credit margin's outputs and
-base compare nets with spares up to 150 um away, and the stage's estimate
-loads only the new nets, so it read +1.34 ns. Shields and slew repairs
-with spare buffers within 30 um did not help (run ``metal-trial-3``,
--1.683 ns), since the change's gates stand on spares of 14 islands up to
-220 um apart and most of its slow nets had no spare buffer near.
-Both ring islands hold their registers on ``ring_clk``, so the change's
-``staged_reserved`` bits, on ``clk`` by the ring, took spares 65 and 170 um
-from their logic. The island plan is not fixed until a routed trial
-closes.
+The metal-only revision ``lfr_engine_eco_metal`` is not signed off. On
+x1 islands up to 220 um apart (runs ``metal-trial-1`` to
+``metal-trial-3``) it missed setup by 1.5 to 1.7 ns and the slew limit on
+about 280 pins. With x2 island gates, the credit margin's 14 islands
+within 70 um, base inputs taken from the equal base net nearest each spare
+and base nets timed with the wire to their new loads (runs ``spare-4``,
+``metal-trial-5`` and ``metal-trial-8``), setup and hold close at +0.798
+and +0.083 ns with no cell changed, and ``frozen``, ``equiv``,
+``structure``, ``crossings`` and ``antenna`` pass, but 49 pins on 9 nets
+still break the 0.5 ns slew limit at ss_100C_1v60 (0.501 to 0.712 ns).
+They are the base's own nets of the credit margin, two of its registers
+and seven x1 compare gates, which drive base loads and now also a spare's
+input or a repeater's; the stage's estimate reads those nets 0.10 to 0.15
+ns below sign-off. The island plan is not fixed until a routed trial
+closes, so no release 1.4 build has started, and each island holds one
+buffer, which the repairs by the credit margin use up.
 
 Spare cells and the sequencer
 -----------------------------
 
-The 14 islands by the credit margin stand among the sequencer's logic,
-and the base's sequencer classes lost 0.11 to 0.15 ns of setup at global
-route (run ``spare-3``), the advance decision from ``out_credit`` keeping
-+0.496 ns. The spare registers also add 30 delay cells to the tree at its
-stage (294 against 264), though each hangs on the nearest existing leaf.
+The 14 islands by the credit margin stand among the sequencer's logic.
+The base's sequencer classes lost 0.11 to 0.15 ns of setup at global
+route with them on rings 110 um apart (run ``spare-3``), and the advance
+decision from ``out_credit`` keeps +0.479 ns with them packed within 70 um
+(run ``spare-4``, +0.604 ns in release-11). In run ``spare-4`` the depth
+select's classes lost 0.13 to 0.18 ns, from the repair's buffering and
+clock skew on paths of the same cells and length. The spare registers add
+7 delay cells to the final trees (272 against 265), though each hangs on
+the nearest existing leaf, and the spares add 2.6% of cell area, over the
+record's 2% against release 1.3.

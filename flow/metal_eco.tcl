@@ -497,77 +497,179 @@ for {set round 1} {$round <= 16} {incr round} {
   advance_slack "path spare $round: $name on [$candidate getName] ([[$candidate getMaster] getName])"
 }
 
-# Give the new loads of a base net a spare buffer of their own, by those loads
-# In run metal-trial-1 the patch's loads on the credit margin's register outputs, up to 150 um from
-# the nets' own pins, took margin[0]'s output to 0.62 ns of slew and its base logic to 1.07 ns, and
-# the advance decision from registered state to -1.53 ns, where the estimate, which loads only the
-# new nets, read +1.34 ns. A net gets the buffer when its new loads lie over 20 um in all from its
-# own pins.
+# Repeaters: a free spare buffer within buffer_reach um of a point, or else two free spare inverters
+# there, one after the other
 # A buffer farther than buffer_reach um from the loads that it is to drive would add more wire than
-# it takes off: in run metal-trial-2 the repair took buffers up to 2.1 mm away.
-set detour_limit 20.0
+# it takes off: in run metal-trial-2 the repair took buffers up to 2.1 mm away. Each island holds one
+# buffer, and in run metal-trial-5 the shields and repairs by the credit margin found none within
+# reach for 13 base nets and 3 spare registers, which then broke the slew limit at sign-off, while
+# its islands there kept free inverters.
 set buffer_reach 30.0
 set spare_buffer sky130_fd_sc_hd__buf_4
+# Inverters for a repeater, with the um that rank each kind behind the true inverters: a spare nor2_2,
+# whose B input stays tied low, inverts on its A input.
+set spare_inverters {sky130_fd_sc_hd__inv_2 0 sky130_fd_sc_hd__inv_4 0 sky130_fd_sc_hd__nor2_2 15}
 proc distance_to {inst x y} {
   lassign [$inst getLocation] inst_x inst_y
   expr {(abs($inst_x - $x) + abs($inst_y - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
-set used_names [lmap inst [dict values $assigned] { $inst getName }]
-set shields 0
-foreach name [dict keys $touched] {
-  set split [base_net_loads $name $used_names]
-  if {![llength $split]} continue
-  lassign $split net loads own
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match spare_* [[$driver getInst] getName]]} continue
-  if {![llength $loads]} continue
-  set detour [detour $loads $own]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
+proc nearest_inverters {x y count} {
+  set ranked {}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {master penalty} $::spare_inverters {
+    if {![dict exists $::free $master]} continue
+    foreach inst [dict get $::free $master] {
+      lassign [$inst getLocation] spare_x spare_y
+      lappend ranked [list [expr {abs($spare_x - $x) + abs($spare_y - $y) + round($penalty * $dbu)}] $inst]
+    }
   }
-  if {$detour <= $detour_limit} continue
-  set buffer [nearest_free $spare_buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] 1]
-  if {$buffer eq "" || [distance_to $buffer [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] > $buffer_reach} {
-    stage [format "shield: %s keeps %d new loads %.0f um from its own pins, with no spare buffer within %.0f um" $name [llength $loads] $detour $buffer_reach]
-    continue
-  }
-  set buffer [take_spare $spare_buffer {*}[$buffer getLocation]]
-  untie $buffer
-  incr shields
-  set shielded [odb::dbNet_create $block ${eco_prefix}_net_shield_$shields]
-  foreach iterm $loads { attach $iterm $shielded }
-  attach [$buffer findITerm A] $net
-  attach [$buffer findITerm X] $shielded
-  dict set assigned ${eco_prefix}_shield_$shields $buffer
-  stage [format "shield: %s keeps %d new loads %.0f um from its own pins behind %s" $name [llength $loads] $detour [$buffer getName]]
+  lmap entry [lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]] { lindex $entry 1 }
 }
-load_new_nets
-advance_slack "$shields base nets shielded from the new loads"
+# Take a free spare for a repeater and free its A input from the island's tie; other inputs stay tied
+proc take_instance {inst} {
+  set master [[$inst getMaster] getName]
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $inst]
+  set iterm [$inst findITerm A]
+  touch [$iterm getNet]
+  $iterm disconnect
+  return $inst
+}
+# A pair's second inverter, which drives the loads, is a true inverter; a nor2_2 serves only as the
+# first, which drives the second alone (in run metal-trial-7 a nor2_2 that drove the loads read 1.2 to
+# 2.0 ns).
+proc take_repeater {x y {buffer_only 0}} {
+  set buffer [lindex [nearest_free $::spare_buffer $x $y 1] 0]
+  if {$buffer ne "" && [distance_to $buffer $x $y] <= $::buffer_reach} { return [list [take_instance $buffer]] }
+  if {$buffer_only} { return {} }
+  set driving ""
+  foreach inst [nearest_inverters $x $y 40] {
+    if {[distance_to $inst $x $y] > $::buffer_reach} break
+    if {[regexp {__inv_} [[$inst getMaster] getName]]} { set driving $inst; break }
+  }
+  if {$driving eq ""} { return {} }
+  lassign [$driving getLocation] driving_x driving_y
+  set first ""
+  foreach inst [nearest_inverters $driving_x $driving_y 2] {
+    if {$inst ne $driving} { set first $inst; break }
+  }
+  if {$first eq "" || [distance_to $first $x $y] > $::buffer_reach} { return {} }
+  list [take_instance $first] [take_instance $driving]
+}
+# Put a repeater between a net and some of its loads, and return the repeater's cells
+proc insert_repeater {repeater net loads label} {
+  global block eco_prefix assigned
+  set input $net
+  set index 0
+  foreach inst $repeater {
+    incr index
+    set output [odb::dbNet_create $block ${eco_prefix}_net_${label}_$index]
+    attach [$inst findITerm A] $input
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { attach $iterm $output }
+    }
+    dict set assigned ${eco_prefix}_${label}_$index $inst
+    set input $output
+  }
+  foreach iterm $loads { attach $iterm $input }
+  return $repeater
+}
+proc repeater_names {repeater} { join [lmap inst $repeater { $inst getName }] " and " }
 
-# Repair the slew of new gates, by a stronger spare of the same function nearby, or else by the
-# nearest free spare buffer, which then drives the gate's loads
+# Repair slew, worst net first: a base net that drives new loads gets a repeater by those loads; a new
+# gate a stronger spare of its function within 30 um, or else a repeater by the gate, which then drives
+# the gate's loads; a spare register, which keeps its spare on its clock's leaf and in its chain, a
+# repeater by it.
 # In run metal-trial-1 an o21ai_0 drove a spare 200 um away with 45 fF at 2.44 ns of slew, and the
-# slow edges took the advance decision from registered state to -1.53 ns.
-set new_slew_limit 0.3
-set buffers 0
+# slow edges took the advance decision from registered state to -1.53 ns. In run metal-trial-5 the
+# stage's slew estimate was within 0.1 ns of sign-off on the worst nets, and buffers taken for base
+# nets whose new loads lay over 20 um away but whose slew was low gained no estimated slack and left
+# none for the nets over the limit. The stage repairs nets whose estimate is over new_slew_limit, 0.1 ns
+# below the limit of sign-off.
+set new_slew_limit 0.4
 proc gate_output {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
   }
   return NULL
 }
+# Nets over the limit, worst first: slew, kind (base or new), net, and the new cell that drives a new net
+proc slow_nets {} {
+  set found {}
+  set used_names [lmap inst [dict values $::assigned] { $inst getName }]
+  foreach name [dict keys $::touched] {
+    set split [base_net_loads $name $used_names]
+    if {![llength $split]} continue
+    lassign $split net loads own
+    set driver [$net getFirstOutput]
+    if {![llength $loads] || $driver eq "NULL" || [string match spare_* [[$driver getInst] getName]]} continue
+    if {[dict exists $::shielded $name]} continue
+    set slew [net_slew $net]
+    if {$slew > $::new_slew_limit} { lappend found [list $slew base $net ""] }
+  }
+  # A repeater's output is not repaired again: a repeater of a repeater added only wire in run
+  # metal-trial-7.
+  dict for {name inst} $::assigned {
+    if {[regexp "^${::eco_prefix}_(shield|buffer)_" $name]} continue
+    set net [gate_output $inst]
+    if {$net eq "NULL"} continue
+    set slew [net_slew $net]
+    if {$slew > $::new_slew_limit} { lappend found [list $slew new $net $name] }
+  }
+  lsort -real -decreasing -index 0 $found
+}
+set shields 0
+set buffers 0
+set shielded {}
+# The first round takes repeaters within 30 um, which the worst nets use up by the credit margin; the
+# later rounds reach 45 um.
 for {set round 1} {$round <= 3} {incr round} {
   set repaired 0
-  dict for {name inst} $assigned {
-    set net [gate_output $inst]
-    if {$net eq "NULL" || [net_slew $net] <= $new_slew_limit} continue
+  set buffer_reach [expr {$round == 1 ? 30.0 : 45.0}]
+  foreach entry [slow_nets] {
+    lassign $entry estimate kind net name
     set slew [net_slew $net]
+    if {$slew <= $new_slew_limit} continue
+    if {$kind eq "base"} {
+      set used_names [lmap inst [dict values $assigned] { $inst getName }]
+      lassign [base_net_loads [$net getName] $used_names] net loads own
+      if {![llength $loads]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set load_x [expr {$sum_x / [llength $loads]}]
+      set load_y [expr {$sum_y / [llength $loads]}]
+      # Loads far from the net's own pins get the repeater where the net would reach them, so that the
+      # base driver keeps a short net: in run metal-trial-6 a repeater by loads 321 um away left the
+      # base net at 1.03 ns.
+      set tap {}
+      foreach iterm $own {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+        if {![llength $tap] || $distance < [lindex $tap 0]} { set tap [list $distance $x $y] }
+      }
+      # There only a buffer serves, since the repeater then drives the long wire.
+      set repeater {}
+      if {[llength $tap] && [lindex $tap 0] > 2 * $buffer_reach * $dbu} { set repeater [take_repeater {*}[lrange $tap 1 2] 1] }
+      if {![llength $repeater]} { set repeater [take_repeater $load_x $load_y] }
+      if {![llength $repeater]} {
+        stage [format "slew: base net %s at %.3f ns with %d new loads, no repeater within %.0f um" [$net getName] $slew [llength $loads] $buffer_reach]
+        continue
+      }
+      incr shields
+      dict set shielded [$net getName] 1
+      insert_repeater $repeater $net $loads shield_$shields
+      load_new_nets 1
+      stage [format "slew: base net %s at %.3f ns keeps %d new loads behind %s, now %.3f ns" [$net getName] $slew [llength $loads] \
+        [repeater_names $repeater] [net_slew $net]]
+      incr repaired
+      continue
+    }
+    set inst [dict get $assigned $name]
     lassign [$inst getLocation] x y
-    # A register keeps its spare, which sits on its clock's leaf and in a chain
     set stronger {}
     if {![regexp {__s?e?df} [[$inst getMaster] getName]]} {
       set stronger [lsearch -all -inline -not -exact [same_or_stronger [[$inst getMaster] getName]] [[$inst getMaster] getName]]
@@ -586,29 +688,21 @@ for {set round 1} {$round <= 3} {incr round} {
       break
     }
     if {$done} { incr repaired; continue }
-    set buffer [lindex [nearest_free $spare_buffer $x $y 1] 0]
-    if {$buffer eq "" || [distance_to $buffer $x $y] > $buffer_reach} {
-      stage [format "slew: %s at %.3f ns, no stronger spare within 30 um and no spare buffer within %.0f um" $name $slew $buffer_reach]
+    set repeater [take_repeater $x $y]
+    if {![llength $repeater]} {
+      stage [format "slew: %s at %.3f ns, no stronger spare within 30 um and no repeater within %.0f um" $name $slew $buffer_reach]
       continue
     }
-    set buffer [take_spare $spare_buffer $x $y]
-    untie $buffer
     incr buffers
-    set buffered [odb::dbNet_create $block ${eco_prefix}_net_buffer_$buffers]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} { attach $iterm $buffered }
-    }
-    attach [$buffer findITerm A] $net
-    attach [$buffer findITerm X] $buffered
-    dict set assigned ${eco_prefix}_buffer_$buffers $buffer
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getInst] ne $inst ? $iterm : [continue]} }]
+    insert_repeater $repeater $net $loads buffer_$buffers
     load_new_nets 1
-    lassign [$buffer getLocation] buffer_x buffer_y
-    stage [format "slew: %s at %.3f ns drives %s, %.0f um away, now %.3f and %.3f ns" $name $slew [$buffer getName] \
-      [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu)}] [net_slew $net] [net_slew $buffered]]
+    stage [format "slew: %s at %.3f ns drives %s, %.0f um away, now %.3f ns" $name $slew [repeater_names $repeater] \
+      [distance_to [lindex $repeater 0] $x $y] [net_slew $net]]
     incr repaired
   }
   load_new_nets
-  advance_slack "slew repair $round, $repaired gates repaired"
+  advance_slack "slew repair $round, $repaired nets repaired, [llength [slow_nets]] over $new_slew_limit ns"
   if {$repaired == 0} break
 }
 

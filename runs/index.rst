@@ -472,6 +472,60 @@ Records
      - not routed by global route alone
      - 0 antenna violations after 2 checks
      - 0 cells changed, 123 spares used, frozen, equiv, structure and crossings pass; 281 pins over the slew limit
+   * - ``metal-trial-4``
+     - a746138's stage with the sum estimate, 00b78a7's island mix, 4 threads, on ``spare-3``'s base
+     - routed metal-only ECO with taps nearest each spare and base nets' wire in the estimate, sign-off groups
+     - -0.014 (advance decision from ``margin[0]``)
+     - -0.026
+     - +0.074
+     - not routed by global route alone
+     - 0 antenna violations after 2 checks
+     - 0 cells changed, 123 spares used, frozen and equiv pass; 250 pins over the slew limit on x1 and o21ai_0 spares
+   * - ``spare-4``
+     - a746138, 7 threads
+     - sign-off of the base with x2 islands packed by the credit margin
+     - +0.799
+     - 0.000
+     - +0.083
+     - 0 GCells
+     - DRC and LVS clean; 29 passed, ``record`` fails on 2.6% more cell area
+     - 272 delay cells, clk insertion 4.762 ns, clock power 14.94 mW; digest in ``eco/base_layers.txt``
+   * - ``metal-trial-5``
+     - a746138, 7 threads, on ``spare-4``'s base
+     - routed metal-only ECO, sign-off groups
+     - +0.796
+     - 0.000
+     - +0.083
+     - not routed by global route alone
+     - 0 antenna violations after 4 checks
+     - 0 cells changed, 118 spares used a mean 26.2 um from their connections; 74 pins over the slew limit on 16 nets
+   * - ``metal-trial-6``
+     - stage between a746138 and the next commit, 7 threads, on ``spare-4``'s base
+     - metal-only stage stopped after detailed routing (its script was edited as it ran)
+     - not judged (estimate +1.469)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 10 nets over 0.4 ns by the estimate, for want of a repeater within 30 um
+   * - ``metal-trial-7``
+     - as ``metal-trial-6`` with nor2_2 inverters, 7 threads
+     - metal-only stage stopped before routing
+     - not routed (estimate +1.469)
+     - not routed
+     - not routed
+     - not routed
+     - not routed
+     - a nor2_2 driving a pair's loads at 1.2 to 2.0 ns by the estimate
+   * - ``metal-trial-8``
+     - this record's commit, 6 threads, on ``spare-4``'s base
+     - routed metal-only ECO with worst-first slew repair, sign-off groups
+     - +0.798
+     - 0.000
+     - +0.083
+     - not routed by global route alone
+     - 0 antenna violations after 2 checks
+     - 0 cells changed, 133 spares used; 49 pins over the slew limit on 9 base nets of the credit margin, 0.501 to 0.712 ns
 
 .. toctree::
 
@@ -518,3 +572,8 @@ Records
    metal-trial-1
    metal-trial-2
    metal-trial-3
+   metal-trial-4
+   spare-4
+   metal-trial-5
+   metal-trial-6
+   metal-trial-8
