@@ -238,7 +238,8 @@ check_floorplan: $(CHECK_BUILD)/$(CHECK_STAGE).odb
 # The kit's copies are made first. The derivative's flow stays out of CI, since its placement alone
 # takes longer than CI's aim. The base's flow sets CI's time, so the function checks run at the
 # lowest priority beside it: at normal priority they took its placement from 896 s alone to 1,199 s
-# (CI at commit 84a5356). At 14 threads the placement ran longer than at 7 (CI at commit a746138).
+# (CI at commit 84a5356). At 14 threads it took over 1,400 s on an idle machine (commit a746138),
+# as at 7 threads (1,401 s, commit 1ef3582), so more threads do not shorten it.
 CI_THREADS ?= 7
 ci: copies
 	@$(MAKE) -k -j3 ci_function_beside ci_base ci_compact THREADS=$(CI_THREADS) || { echo "[make] ci failed"; exit 1; }

@@ -41,9 +41,19 @@ within the aim but with little margin. Run whole, at commit 84a5356 on a
 clean clone with an empty home folder and no other work on the machine,
 CI passed in 1,563 s (26 min), still above the aim: the base's placement
 took 1,199 s beside the first job's checks, against 896 to 925 s alone
-(runs ``ci-3`` and ``spare-3``), and the spare stage adds 16 s. CI is not
-yet within 20 minutes; sharing the machine between the base's placement
-and the function checks is the part to measure next.
+(runs ``ci-3`` and ``spare-3``), and the spare stage adds 16 s. The first
+job therefore runs at the lowest scheduling priority (``nice -n 19``),
+so that the base's placement keeps its cores. On a clean clone of commit
+1ef3582 with an empty home folder on an otherwise idle machine, CI passed
+in 1,919 s (32 min): synthesis took 140 s and the base's placement 1,401
+s, against 76 s and 896 s in run ``ci-3``, while the first job finished
+beside them. At 14 threads the placement also ran over 1,400 s (commit
+a746138, stopped as it wrote its database), so CI stays at 7 threads. Why
+the placement now takes 1,401 s where run ``ci-3`` read 896 s was not
+analysed. Its files changed since only in the compact derivative's strip
+blockage and a report procedure, and synthesis, which the thread count
+does not touch, took 140 s against 76 to 96 s before, so the machine
+itself may have run slower. CI is not within 20 minutes.
 
 CI took 20 min on a clean checkout of commit f6d95eb with an empty home
 folder, at the default 7 threads on an otherwise idle machine, in a folder
