@@ -285,8 +285,8 @@ beat. The engine sends only while it holds a credit, and it holds none after
 a core reset.
 
 * After each core reset the encoder grants its whole pool, from 4 to 255
-  credits, one cycle of ``out_credit`` high for each credit, starting no
-  earlier than the eighth rising edge of ``clk`` after ``rst_n`` rises.
+  credits, one cycle of ``out_credit`` high for each credit, from the edge
+  that section Clocks and resets gives.
 * The credits granted and not yet used must never exceed 255.
 * A credit may be returned in any cycle, including one with ``out_valid``
   high.

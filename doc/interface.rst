@@ -194,8 +194,17 @@ Resets.
        cycle 0, and a ``ring_update`` high in cycle 0 records an update.
 
 An ``out_credit`` pulse before cycle 0 of the core is ignored, and a beat
-offered before it does not move. The encoder must therefore reset its link
-state with ``rst_n`` and grant its whole pool from cycle 0 on.
+offered before it does not move. The table gives what the block does, and
+its neighbours must leave a margin. The encoder must reset its link state with
+``rst_n`` and return no credit before the eighth rising edge of ``clk``
+after ``rst_n`` rises. The ring's master must raise neither ``ring_shift``
+nor ``ring_update`` before the eighth rising edge of ``ring_clk`` after
+``ring_rst_n`` rises. Cycle 0 can come one cycle late, and a credit or shift
+before it is lost.
+
+Either clock may stop, low, in ``func``, except ``clk`` while ``rst_n`` is
+low. A reset's minimum length counts cycles of running clock, and the update
+handshake waits while a clock is stopped.
 
 View stream
 -----------
@@ -288,7 +297,8 @@ and raises C by one at the end of that cycle. A credit held high for n cycles
 is n credits.
 
 After a core reset, grant your whole pool of 4 to 255 credits, one cycle of
-``out_credit`` per credit. Keep the number of credits granted and not yet
+``out_credit`` per credit, from the earliest edge that section Clocks and
+resets allows. Keep the number of credits granted and not yet
 used at or below 255, because C cannot hold more. You may return a credit in
 any cycle, including a cycle with ``out_valid`` high.
 
@@ -618,7 +628,9 @@ Where requests meet
        and the core runs on
    * - Any port
      - An access in cycle 0 after its domain's reset
-     - Acts as in any later cycle (see Clocks and resets)
+     - The block acts as in any later cycle. The encoder and the ring's
+       master wait for the eighth rising edge after the release (see Clocks
+       and resets)
 
 The order is free for the rest. You can return credits ahead of the beats
 that use them as long as the pool stays at or below 255. You can pause the

@@ -331,7 +331,8 @@ beats in raster order.
 
 The output keeps a credit count C of 8 bits and an eight-beat FIFO. C is 0
 after a core reset, and the encoder must then grant its whole pool, from 4
-to 255 credits, one ``out_credit`` pulse per credit. In every cycle t with
+to 255 credits, one ``out_credit`` pulse per credit, from the edge that
+section Resets gives. In every cycle t with
 the FIFO not empty and C at least 1, the head beat is sent: it is
 ``out_data`` with ``out_valid`` high in cycle t + 1, and C falls by one.
 ``out_credit`` high in cycle t raises C by one at the end of cycle t, so a

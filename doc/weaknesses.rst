@@ -174,3 +174,12 @@ clock skew on paths of the same cells and length. The spare registers add
 7 delay cells to the final trees (272 against 265), though each hangs on
 the nearest existing leaf, and the spares add 2.6% of cell area, over the
 record's 2% against release 1.3.
+
+Stopped clocks
+--------------
+
+The interface description lets either clock stop, low, in ``func``, except
+``clk`` while ``rst_n`` is low (section Clocks and resets). No bench run
+stops a clock. The rule rests on the design: the update handshake and the
+reset synchronizers move only at edges of their own clock, and no counter
+of one domain measures time on the other. It has not been simulated.
