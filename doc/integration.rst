@@ -6,17 +6,14 @@ origin at the lower left corner and its core at (9.66, 10.88). It takes view
 tiles from the sub-aperture decoder on its west edge and sends refocused
 pixels to the image encoder, which abuts its east edge. Its south-east corner
 is left free for the chip's process monitor. You place it with the views that
-``make views`` writes (section Hand-off views). The figures on
-this page come from run ``release-9`` (release 1.1) of the base revision, unless a row says
-otherwise. Run ``release-10`` (release 1.2) rebuilt the same layout, file
-for file, and its sign-off read the same figures.
+``make views`` writes (section Hand-off views). The figures on this page
+come from run ``release-11`` (release 1.3) of the base revision, unless a
+row says otherwise.
 
-Three revisions are delivered: the base ``lfr_engine``, and two that add
-the final-plane credit threshold of the late change, the functional ECO
-revision ``lfr_engine_eco`` and the metal-only revision
-``lfr_engine_eco_metal``, which wires the base's spare cells. They share
-the cell name, the outline, the pins and the supply straps. Section
-Revisions says which one to use.
+Two revisions are delivered: the base ``lfr_engine``, and the functional
+ECO revision ``lfr_engine_eco``, which adds the final-plane credit
+threshold of the late change. They share the cell name, the outline, the
+pins and the supply straps. Section Revisions says which one to use.
 
 Pins
 ----
@@ -80,14 +77,15 @@ shorter met5 pieces inside the block, which need no connection.
 The static drop limit is 3% a rail (54 mV at 1.80 V), from your supply to
 every cell of the block. The block's drop and the drop of your grid add, so
 the limit is shared between them. With ideal supplies at the strap ends the
-block drops 0.86% (15.6 mV) in run ``release-9``, which leaves your grid
+block drops 0.86% (15.6 mV), which leaves your grid
 2.14% (38.4 mV) up to every strap end. That figure rests on the
 SRAMs' typical-only power and is an estimate.
 
 Power on the workload (the bench run ``test=workload``, mode ``func``) is
-125.2 mW at tt_025C_1v80 in run ``release-9``, 52.9 mW of it in the SRAMs
-and 14.8 mW in the clock network, which is about 70 mA from ``vccd1``. The SRAMs' Liberty gives only typical
-power, to which sign-off adds 3 mW a macro, so the figure is an estimate.
+125.2 mW at tt_025C_1v80, 52.9 mW of it in the SRAMs and 14.85 mW in the
+clock network, which is about 70 mA from ``vccd1``. The SRAMs' Liberty
+gives only typical power, to which sign-off adds 3 mW a macro, so the
+figure is an estimate.
 
 Process monitor keep-out
 ------------------------
@@ -134,8 +132,8 @@ Clocks and resets
 Each clock enters through a clkbuf_16 beside its pin, and the block's own
 tree follows. The timing models give its insertion delay from the pin to the
 registers. The table lists the rising edge at the register and SRAM clock
-pins, from ``make final_report`` on the base's final database of run
-``release-9``, one corner a session with that corner's extraction.
+pins, from ``make final_report`` on the base's final database, one corner
+a session with that corner's extraction.
 
 .. list-table:: Clock insertion delay, rising edge, shortest to longest, and mean
    :header-rows: 1
@@ -144,18 +142,18 @@ pins, from ``make final_report`` on the base's final database of run
      - ``clk``
      - ``ring_clk``
    * - ss_100C_1v60
-     - 4.475 to 4.891 ns, mean 4.685 ns
-     - 2.050 to 2.222 ns, mean 2.141 ns
+     - 4.449 to 4.872 ns, mean 4.668 ns
+     - 2.036 to 2.269 ns, mean 2.128 ns
    * - tt_025C_1v80
-     - 2.478 to 2.712 ns, mean 2.606 ns
-     - 1.143 to 1.253 ns, mean 1.199 ns
+     - 2.467 to 2.707 ns, mean 2.596 ns
+     - 1.131 to 1.278 ns, mean 1.190 ns
    * - ff_n40C_1v95
-     - 1.642 to 1.811 ns, mean 1.730 ns
-     - 0.756 to 0.831 ns, mean 0.797 ns
+     - 1.635 to 1.806 ns, mean 1.725 ns
+     - 0.748 to 0.846 ns, mean 0.789 ns
 
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers, and the block holds every register on a port path within 0.5 ns
-of that mean (0.209 ns at ss_100C_1v60 in run ``release-9``). Balance the
+of that mean (0.219 ns at ss_100C_1v60). Balance the
 clock of the decoder's and the encoder's port registers to that mean.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring segment. Either can be
@@ -306,7 +304,7 @@ Every flip-flop is on one of nine chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The flow stitches the chains by placement and lists them, in
 order from ``scan_in``, in ``scan_chains.txt`` in the build folder.
 
-.. list-table:: Scan chains in run ``release-9``
+.. list-table:: Scan chains
    :header-rows: 1
 
    * - Chain
@@ -350,53 +348,49 @@ In ``shift`` every clock gate passes its clock and every register reset
 comes straight from ``rst_n`` or ``ring_rst_n``, so hold both resets high
 while you shift. Time scan at the chip on the netlist with the SPEF and
 ``lfr_engine_shift.sdc``, because the timing models cover ``func`` only.
-The shift simulation through all nine chains passed in run ``release-9``
-for both revisions.
+The shift simulation through all nine chains passed for both revisions.
 It is two-state and uses SRAM stubs, and capture and ATPG are not covered.
 
 Revisions
 ---------
 
-Use the base revision, ``build/lfr_engine/views``, until the encoder team
-approves its next-stepping credit scheme. Two revisions carry the late
-change, and which you take depends on when the approval comes.
+Which revision you take depends on whether and when the encoder team
+approves its next-stepping credit scheme.
 
 .. list-table:: Which revision to take
    :header-rows: 1
    :widths: 30 30 40
 
-   * - Approval comes
+   * - Approval
      - Take
      - Why
-   * - before the base layers go to the mask shop
+   * - not given
+     - the base revision, ``build/lfr_engine/views`` from ``make views``
+     - It has no final-plane threshold, and the reserved field drives
+       nothing.
+   * - given before the base layers go to the mask shop
      - the functional ECO revision, ``build/eco/views`` from ``make
        eco_views``
      - It adds or moves at most 150 cells of its own and keeps the base's
-       placement and clock tree, so every mask may differ from the base's.
-   * - after the base layers have gone to the mask shop
-     - the metal-only revision, ``build/eco_metal/views`` from ``make
-       metal_views``
-     - It wires the base's spare cells and changes only ``mcon``, the
-       metal layers and the vias, so the released wells, diffusion,
-       implants, poly, ``licon`` and ``li1`` stay. It needs the released
-       base: its stage stops unless the rebuilt base matches the digest in
-       ``eco/base_layers.txt``.
+       placement, clock tree, outline, pins, supply straps and cell name.
+       Every mask may differ from the base's.
 
-Both keep the base's outline, pins, supply straps and cell name.
+The metal-only revision is not built, because it needs a base built with
+spare cells and no release has one. An approval after the base layers have
+gone to the mask shop therefore needs new base masks.
 
 Write 0 into the reserved field in any revision. The base revision
 ignores it, and in the ECO revision it gives N = 1, which behaves exactly as
 the base. To switch, replace the views of the base revision with those of
-the revision that you take, run your timing and LVS again on them, and then write N - 1 into the
+the ECO revision, run your timing and LVS again on them, and then write N - 1 into the
 reserved field once the encoder uses the new scheme.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the base revision's finished layout into
-``build/lfr_engine/views``, ``make eco_views`` those of the ECO
-revision into ``build/eco/views``, and ``make metal_views`` those of the
-metal-only revision into ``build/eco_metal/views``. Each ends by listing the views, with
+``build/lfr_engine/views``, and ``make eco_views`` those of the ECO
+revision into ``build/eco/views``. Each ends by listing the views, with
 their sizes, in ``manifest.txt``, and fails on a view that is missing or
 empty. Each mode's SDC and each corner's timing model comes from an
 OpenROAD session of its own, with only that corner's Liberty loaded.
@@ -458,9 +452,9 @@ the kit's cells alone. The port budgets in the SDC count from the clock
 arrival at a register near the mean, which was picked at ss_100C_1v60.
 ``flow/lfr_engine.sdc`` picks it again at each corner, as sign-off does.
 
-From the base's views of run ``release-9``, OpenSTA alone (``sta``, one
-session a mode and corner, not a committed script) reads the logical
-netlist with ``lfr_engine_max.spef`` and ``lfr_engine_func.sdc`` at +0.720
-ns of setup slack at ss_100C_1v60, with ``lfr_engine_shift.sdc`` at
-+10.078 ns, and with ``lfr_engine_min.spef`` at +0.076 ns of hold slack at
-ff_n40C_1v95, the figures of that run's sign-off.
+From the base's views, OpenSTA alone (``sta``, one session a mode and
+corner) reads the logical netlist with ``lfr_engine_max.spef`` and
+``lfr_engine_func.sdc`` at +0.699 ns of setup slack at ss_100C_1v60, with
+``lfr_engine_shift.sdc`` at +10.088 ns, and with ``lfr_engine_min.spef`` at
++0.075 ns of hold slack at ff_n40C_1v95, the figures of the release's
+sign-off.

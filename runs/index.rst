@@ -526,6 +526,15 @@ Records
      - not routed by global route alone
      - 0 antenna violations after 2 checks
      - 0 cells changed, 133 spares used; 49 pins over the slew limit on 9 base nets of the credit margin, 0.501 to 0.712 ns
+   * - ``release-11-figures``
+     - 6737435, 7 threads, one clone with an empty build folder
+     - base and ECO revision rebuilt to their views, sign-off's power, ir, clocks and slack on the base, frozen and slack on the ECO revision
+     - +0.699 base, +0.597 ECO (func, ss_100C_1v60)
+     - 0.000
+     - +0.075
+     - 0 GCells
+     - 0 router violations; DRC and LVS not run
+     - figures equal to run ``release-11``'s record; the integration notes' figures
 
 .. toctree::
 
@@ -577,3 +586,4 @@ Records
    metal-trial-5
    metal-trial-6
    metal-trial-8
+   release-11-figures
