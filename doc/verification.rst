@@ -53,7 +53,11 @@ the placement now takes 1,401 s where run ``ci-3`` read 896 s was not
 analysed. Its files changed since only in the compact derivative's strip
 blockage and a report procedure, and synthesis, which the thread count
 does not touch, took 140 s against 76 to 96 s before, so the machine
-itself may have run slower. CI is not within 20 minutes.
+itself may have run slower. On another machine of the same kind, CI
+passed on a clean clone of commit bd339c6 with an empty home folder in
+1,113 s (18.5 min), with synthesis at 71 s and the base's placement at 820
+s (run ``ci-4``). CI meets the 20-minute aim on that machine, by one
+reading, and not on the slower one.
 
 CI took 20 min on a clean checkout of commit f6d95eb with an empty home
 folder, at the default 7 threads on an otherwise idle machine, in a folder

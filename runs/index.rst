@@ -535,6 +535,15 @@ Records
      - 0 GCells
      - 0 router violations; DRC and LVS not run
      - figures equal to run ``release-11``'s record; the integration notes' figures
+   * - ``ci-4``
+     - bd339c6, 7 threads, clean clone, empty home folder, idle machine
+     - CI: the base's scan chains, floorplan check and early sign-off, and the function checks
+     - +1.351 (flow mode, placement estimate)
+     - 0.000
+     - not timed
+     - not routed
+     - not routed
+     - CI passed in 1,113 s (placement 820 s, synthesis 71 s); 1,379 s at 879c10b beside another build
 
 .. toctree::
 
@@ -587,3 +596,4 @@ Records
    metal-trial-6
    metal-trial-8
    release-11-figures
+   ci-4
